@@ -21,13 +21,15 @@ cases-check:
 # Each partial run gets its own folder, since a run empties its folder first.
 .PHONY: function early signoff record
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/function
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(SIGNOFF_BUILD)/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce
+# The whole run: every stage to GDS, the final timing reports, the project's own checks and then sign-off, whose
+# verdict decides. RECORD=1 writes the figures to runs/signoff.csv.
+signoff: final gds checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -39,9 +41,12 @@ help:
 	@echo "make check-model    model arithmetic against worked examples"
 	@echo "make cases          regenerate tests/cases from the model"
 	@echo "make bench          all bench runs in Verilator, outside sign-off"
-	@echo "make function       signoff: lock, design, bench, mutants"
+	@echo "make function       signoff: lock, design, bench, coverage, mutants"
 	@echo "make synth          ORFS synthesis and the cell counts (REF_PERIODS=$(REF_PERIODS))"
 	@echo "make place          floorplan, macros, pins, scan, grid and placement"
 	@echo "make early          signoff --early on the placed database"
 	@echo "make check-floorplan  floorplan and scan targets on the placed database"
+	@echo "make gds           clock tree, routing, timing ECO, fill, extraction and GDS"
+	@echo "make checks        the project's own checks on the layout"
+	@echo "make signoff        everything to GDS, the own checks and the whole sign-off run (RECORD=1 to record)"
 	@echo "make ci             what CI runs"

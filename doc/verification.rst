@@ -70,9 +70,9 @@ Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one 
      - R10
      - 0.6 s
    * - ``rows``
-     - Rows of 4,096, 100 and 4,096 pixels, a full row then 8,192 pixels with ``tlast`` only at the end, a 4,097-pixel row right after a full row, ``tuser`` in mid-row and on the last pixel, drops of a prefetched row followed by a row at a new pitch, one-pixel rows, input gaps of up to 15 cycles, the drop count and its saturation at 255, ``rst_n`` asserted and released in mid-row, and short rows of 4,066 to 4,087 pixels right after a full row, each followed by two full rows.
+     - Rows of 4,096, 100 and 4,096 pixels, a full row then 8,192 pixels with ``tlast`` only at the end, a 4,097-pixel row right after a full row, ``tuser`` in mid-row and on the last pixel, drops of a prefetched row followed by a row at a new pitch, one-pixel rows, input gaps of up to 15 cycles, the drop count and its saturation at 255, ``rst_n`` asserted and released in mid-row, and short rows of 4,066 to 4,090 pixels right after a full row, each followed by two full rows.
      - R4, S1
-     - 1.4 s
+     - 1.6 s
    * - ``frames``
      - The first frame straight after reset, then back-to-back frames of 4, 5, 4, 1, 1, 2, 3 and 6 rows at pitch 64 and of 5, 4, 5, 2 and 3 rows at pitch 100, with strongly different rows at each frame boundary.
      - R1, R2
@@ -114,8 +114,49 @@ Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one 
      - R6, S3
      - 1.2 s
 
+Coverage
+--------
+
+The sign-off coverage check runs the twelve runs on the RTL with line and branch coverage and needs 90% of each. CI runs it through ``make function``, together with the bench and the mutant check (``signoff run signoff/forssa_cce.toml --only lock,design,bench,coverage,mutants``). On the current RTL and cases it reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - covered
+     - figure
+   * - lines
+     - 908 of 912
+     - 99.6%
+   * - branches
+     - 443 of 447
+     - 99.1%
+
+The drops of 4,084 and 4,090 pixels in ``rows`` were added for the one flush branch that no run reached before (905 lines and 442 branches). There the running job is flushed in the cycle in which a word list that holds only words of the dropped row passes its head to the request register, and the list must be emptied there, because the kept count less one would wrap below zero.
+
+The rest cannot be reached from the ports within the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - place
+     - not reached
+     - reason
+   * - ``cce_fetch_stream``, word list pointers, ``else if (flushed)``
+     - an entry of an older job behind one of the lead's current job
+     - Words enter the list in the lead's order, and the job tag changes only when the lead finishes a row, so the entries of the current job are always the newest. The flag set here (``flushed_after_kept``) feeds only the RTL's assertion. An older entry behind a current one would need words of three jobs in a list of three entries, so a whole row of the middle job, hundreds of words, would have to pass the list while the oldest entry waits at its head. A flushed job keeps its tag, so a new job never shares its tag with an entry still in the list.
+   * - ``cce_position_generator``, stage 3, ``if (position < 0)``
+     - a negative position after the mirror
+     - At ``REF_PERIODS`` = 2 both references lie one pitch away. The local pitch *p* is at most 16,383 + 636 = 17,019 sixteenths (the largest ``P`` plus the largest correction, (64 x 511 + 127 x 63) >> 6). The forward reference is mirrored only where 16\ *x* + *p* exceeds 65,535, and there 16\ *x* - *p* is above 31,497. The backward reference mirrors to 16\ *x* + *p*, which is never negative. The arm is reached only with 4 or 6 references and \|*k*\| x *p* above 32,768 sixteenths, beyond the 2,048 pixels within which the output is specified.
+   * - ``cce_reset_sync``, both variants, ``test_mode ?``
+     - the test-mode bypass of the synchronizer
+     - The bypass serves scan test alone. The interface fixes ``test_mode`` low in functional operation, and the bench keeps it there. The scan shift simulation holds it high on the netlist.
+
 Mutant survivors
 ----------------
+
+In the run above the mutant check catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. One more mutant of each draw was proved equivalent and replaced. The three survivors of this draw are the row writer's, the lag generator's ``loading_current`` and the slot arbiter's, and all three are in the table below.
 
 Each mutant that survived the sign-off mutant check got a scenario, unless no input within the specification can show it. The table names the mutants by place and change, since the draw numbers move when the RTL changes.
 
@@ -145,8 +186,8 @@ Each mutant that survived the sign-off mutant check got a scenario, unless no in
      - not observable
      - none at the ports, the row buffer's assertion on unwritten words fires
    * - ``cce_row_writer``: the zero test of the readable pair count stuck at 1
-     - open
-     - none yet
+     - not observable
+     - none
 
 The three that are caught:
 
@@ -154,13 +195,15 @@ The three that are caught:
 - The FIFO entry mutant gives entry 0, when it loaded in the cycle before a flush, the job of the word before it. The two differ only for the dropped row's first word, so the drop must come exactly one cycle after that word enters entry 0. The word is then kept and the stream slips a word as above. The 4,087-pixel drops on beamlet 1 hit that cycle. Because the catch depends on the exact cycle, a change to the fetch timing can lose it while the run still passes, so the drop lengths and pitches (``PREFETCH_DROPS`` and ``PREFETCH_PITCHES`` in ``model/make_cases.py``) must be checked against this mutant again after such a change.
 - The lead generator takes its first segment sum from the current entry only when it starts a row from idle. A row that follows its predecessor directly enters at the crossing from segment 63 and takes the next entry. A correction one sixteenth too small moves every lead position of segment 0 by one sixteenth. Positions rise within a row except at the mirror switch, so this only moves the pixel at which the word changes, except at pixel 0 when *P* + *D* is a multiple of 128 with *D* odd. The lead then starts one word early and fetches a word that the compare never asks for, and every later word of the stream is read one place early. Entry 0 of beamlet 1's map in ``extremes`` has *D* = 128 + (-*P*) mod 128, which is 129 at the largest pitch (``P`` = 16,383).
 
-Why the other three cannot be seen:
+Why the other four cannot be seen:
 
 - ``loading_current`` feeds only the lag generator's ``ready`` and ``loading``. After a reset or an accepted map write the generator fetches the current entry before the next one, and map reads return in order, so ``loading_next`` is high in every cycle in which ``loading_current`` is, and ``loading`` is unchanged. ``ready`` (``lag_ready``) reaches only ``drained``, where it is combined with ``map_ready``, which is low in those same cycles, and an assertion. The compare starts on row acceptance without waiting for ``lag_ready``. The mutant is therefore equivalent.
 - The request register is normally reloaded in the cycle of its grant. With the grant term stuck at 0 it is reloaded one cycle later, and only when the stream's previous read is granted in the very cycle in which the next word could enter. The words and their order do not change, only when they arrive. The words that a stream needs within a cycle or two of each other (the last word of a row and the first ones of the next) were each requested after an earlier pop, a word period or more apart, so they never meet a grant in this way. A later word of a refill burst is delayed by one cycle per word ahead of it and is needed at least one word period (six cycles or more) later per word.
 - In a cycle in which the writer holds a slot and a stream requests it, the arbiter moves its round-robin mask past the stream it would have picked and reads the other bank at the write address. No stream is granted in that cycle either way. The extra read has no consumer, since a stream takes the bank register two cycles after its own grant, and the written bank's write-through leaves the stored word unchanged. What remains is the grant order, which the specification leaves free. The mask that is left behind is one that the round-robin itself produces, so each stream still waits for every other requester at most once per read. Only the row buffer's assertion on reads of unwritten words of the filling slot sees this mutant, and the mutant check runs without assertions.
 
-We traced the twelve runs, and back-to-back frames at every fifth ``P`` from 0 to 130 (up to about 8 pixels), with each of the last two mutants placed in every stream or every arbiter. No word reached a FIFO after its pop and every row matched the model. The shortest time from a push to its pop stayed the same with and without the mutants, 4 cycles in the runs and 1 cycle at these small pitches, where the mirror switch of a sloped map falls in the last pixels of a row and one stream pops four words within six cycles. That last margin is thin, and a change to the fetch pipeline should be traced there again.
+- With its zero test stuck at 1, the writer's count of complete pairs reads zero in every cycle without a row pixel, and only there, because a row pixel takes the other count. In the cycle after each idle input cycle of an open row the streams therefore see no readable pair in the filling slot, and the lead stalls if a lower stream or the test stream needs a new pair there. Only the job of the filling row reads that slot, and its compare starts at a fixed time after the row's ``tlast``. Each idle input cycle inside the row moves that ``tlast``, and the compare with it, one cycle later, so the lead loses at most as many cycles as its deadline moves. Nothing else that holds the lead back comes later. Room in the lists and FIFOs is freed by the previous row's compare, which keeps its time, and no grant waits longer than the FIFO depth allows at any phase. The words and their order do not change, and once the row's ``tlast`` is taken the row no longer fills and the gate is open. The mutant can only make the lead fetch words of the filling row later, never after its compare needs them. We ran the mutant's own build on 32 more scenarios of back-to-back rows, each row split by an idle pause of 1 to 300 cycles after 1 to 4,095 pixels, some with random gaps as well, at ``P`` from 0 to 16,383 on smooth random maps. All of them passed, as ``rows`` does with its gaps of up to 15 cycles.
+
+We traced the twelve runs, and back-to-back frames at every fifth ``P`` from 0 to 130 (up to about 8 pixels), with each of the request register and arbiter mutants placed in every stream or every arbiter. No word reached a FIFO after its pop and every row matched the model. The shortest time from a push to its pop stayed the same with and without the mutants, 4 cycles in the runs and 1 cycle at these small pitches, where the mirror switch of a sloped map falls in the last pixels of a row and one stream pops four words within six cycles. That last margin is thin, and a change to the fetch pipeline should be traced there again.
 
 Running
 -------
@@ -176,5 +219,3 @@ Not covered
 - The commit sweep uses 6-ns steps, not 1 ns, to keep the run under 4 s.
 - The committed cases are for ``REF_PERIODS`` = 2 only.
 - ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` is not checked, because a netlist with its scan chains drives it.
-
-The last survivor came with the registered fill gate. It makes the gate stricter while a row's input pauses, so the lead waits longer for words of the filling row. Every compare starts only after its row is complete, and no run has shown a late word, but this is reasoning, not a proof, and no scenario catches it yet. With it the mutant figures are 29 of 30 and 18 of 20 (run of commit d3e79eb).

@@ -15,9 +15,11 @@ DRAIN = 4400          # core cycles after a row end until its compare has left t
 # A short row right after a full one is dropped while the lead already prefetches it. Its words
 # must leave the fetch streams while the running compare keeps its own. At these lengths and
 # pitches the drop lands while full word lists hold words of both rows (4066, 4070, 4074), and
-# in the cycle after the dropped row's first word enters an upper stream's FIFO (4087). Both
-# depend on the fetch timing, so check them against the flush mutants after changing it.
-PREFETCH_DROPS = (4066, 4087, 4070, 4087, 4074)
+# in the cycle after the dropped row's first word enters an upper stream's FIFO (4087). At 4084
+# and 4090 the flush comes in the cycle in which a word list that holds only words of the
+# dropped row passes its head to the request register. All of these depend on the fetch timing,
+# so check them against the flush mutants and the coverage of that flush after changing it.
+PREFETCH_DROPS = (4066, 4087, 4070, 4087, 4074, 4084, 4090)
 PREFETCH_PITCHES = (1400, 600)
 
 
