@@ -28,8 +28,21 @@ early: $(FLOW_BUILD)/place.odb
 
 # The whole run: every stage to GDS, the final timing reports, the project's own checks and then sign-off, whose
 # verdict decides. RECORD=1 writes the figures to runs/signoff.csv.
-signoff: final gds checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record)
+signoff: final gds
+	@status=0; $(MAKE) --no-print-directory -k checks layout-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record) || status=1; \
+	exit $$status
+
+# POWER SOURCES
+# The chip's TopMetal2 pairs every 151.2 um cross the block's TopMetal1 straps, and each crossing is a source. The
+# table at the end of the sign-off configuration is rewritten from the grid stage's database.
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/pdn.odb
+	env SOURCE_DB=$(FLOW_BUILD)/pdn.odb SOURCE_PITCH=151.2 SOURCE_OUT=$(FLOW_BUILD)/power_sources.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+	python3 -c "import sys; text = open(sys.argv[1]).read(); \
+	  open(sys.argv[1], 'w').write(text[:text.index('# POWER SOURCES')] + open(sys.argv[2]).read())" \
+	  $(SIGNOFF_CONFIG) $(FLOW_BUILD)/power_sources.toml
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -47,6 +60,7 @@ help:
 	@echo "make early          signoff --early on the placed database"
 	@echo "make check-floorplan  floorplan and scan targets on the placed database"
 	@echo "make gds           clock tree, routing, timing ECO, fill, extraction and GDS"
-	@echo "make checks        the project's own checks on the layout"
+	@echo "make checks        four-state reset and scan shift checks (CI)"
+	@echo "make layout-checks utilization over the L and clock arrivals on the final database"
 	@echo "make signoff        everything to GDS, the own checks and the whole sign-off run (RECORD=1 to record)"
 	@echo "make ci             what CI runs"

@@ -278,7 +278,7 @@ The outline is a 2:1 rectangle with its northeast quarter notched out for the de
 Outline
 ~~~~~~~
 
-The standard-cell area comes from synthesis with the tie cells that the floorplan adds, one tie for up to eight constant pins (0.666 mm\ :sup:`2`), plus 15% for the clock tree and repair (0.100 mm\ :sup:`2`). With the macros (1.219 mm\ :sup:`2`) at 53% utilization the L is 3.745 mm\ :sup:`2`, so *a* = 1580.2 um, which we round up to 1587.60 um (a multiple of four rows). The outline is fixed at RTL freeze from the first routed pass.
+The RTL was frozen at commit d3e79eb, and the outline was fixed then from the first routed pass (*Routed pass on the timed RTL* in the run records). Synthesis with the floorplan's shared ties gives 0.682 mm\ :sup:`2` of standard cells. Scan flops, channel-mouth and port buffers, the clock tree, repair and antenna diodes brought them to 0.978 mm\ :sup:`2` in that pass, 43% more. With the macros (1.219 mm\ :sup:`2`) at 53% utilization over the L, the L is 4.145 mm\ :sup:`2`, so *a* = 1661.4 um, which we round up to 1663.20 um (a multiple of four rows). The die keeps margins of 30.24 um in x and 15.12 um in y.
 
 .. list-table::
    :header-rows: 1
@@ -286,13 +286,15 @@ The standard-cell area comes from synthesis with the tie cells that the floorpla
    * - item
      - value (um)
    * - core
-     - 3175.20 x 1587.60, origin at (30.24, 15.12)
+     - 3326.40 x 1663.20, origin at (30.24, 15.12)
    * - die
-     - 3235.68 x 1617.84 (bounding box 5.235 mm2)
+     - 3386.88 x 1693.44 (bounding box 5,735,478 um2)
    * - notch
-     - x above 1618.08 and y above 808.92, in die coordinates
+     - x above 1693.44 and y above 846.72, in die coordinates
    * - L core area
-     - 3,780,711 um2
+     - 4,149,351 um2
+
+The die's bounding box of 5,735,478 um2 is the limit on the die area from here on. A later RTL change that needs more needs a reason from a report, a review finding or a failing test.
 
 Macros
 ~~~~~~

@@ -6,9 +6,15 @@ $(FLOW_BUILD)/cts.odb: $(call stamp,$(FLOW_BUILD)/place.odb flow/cts.tcl flow/lo
 $(FLOW_BUILD)/route.odb: $(call stamp,$(FLOW_BUILD)/cts.odb flow/route.tcl flow/settings.tcl)
 	@$(call run_stage,route)
 
+# TIMING ECO
+# Setup, hold and the electrical limits are repaired on the extracted routed wires, and only the touched nets are
+# routed again.
+$(FLOW_BUILD)/eco.odb: $(call stamp,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/load.tcl flow/settings.tcl $(FUNC_SDC))
+	@$(call run_stage,eco)
+
 # FILL, VIEWS AND EXTRACTION
 # The stage writes final.odb before its reports, so a failed run must not leave it behind.
-$(FLOW_BUILD)/final.odb: $(call stamp,$(FLOW_BUILD)/route.odb flow/finish.tcl)
+$(FLOW_BUILD)/final.odb: $(call stamp,$(FLOW_BUILD)/eco.odb flow/finish.tcl)
 	@($(call run_stage,finish)) || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef: $(FLOW_BUILD)/final.odb
@@ -44,8 +50,9 @@ $(FLOW_BUILD)/final.gds: $(call stamp,$(FLOW_BUILD)/final.odb flow/gds.py)
 	  $(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/logs/gds.log; rm -f $@; exit 1; }; cat $(FLOW_BUILD)/logs/gds.time
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/final_timing_func.txt $(FLOW_BUILD)/reports/final_timing_shift.txt
 gds: $(FLOW_BUILD)/final.gds

@@ -74,4 +74,52 @@ check-scan-bad: $(FLOW_BUILD)/place.odb
 	  || { echo "scan shift check failed for another reason"; exit 1; }; \
 	echo "scan shift check failed on swapped chains, as it must"
 
+# The layout checks need the final database, which CI does not build.
 checks: check-four-state check-four-state-bad check-scan check-scan-bad
+layout-checks: check-utilization check-utilization-bad check-clocks check-clocks-bad
+
+.PHONY: layout-checks check-utilization check-utilization-bad check-clocks check-clocks-bad
+
+# UTILIZATION OVER THE L
+utilization = mkdir -p $(1) && \
+  env CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_CASE=$(2) \
+  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_utilization.tcl > $(1)/openroad.log 2>&1; \
+  status=$$?; grep "CHK-\|UTILIZATION\|Error" $(1)/openroad.log; test $$status -eq 0 && grep -q "^UTILIZATION PASS" $(1)/openroad.log
+
+check-utilization: $(FLOW_BUILD)/final.odb
+	@rm -rf $(CHECKS_BUILD)/utilization
+	@$(call utilization,$(CHECKS_BUILD)/utilization,)
+
+# Two extra banks must take the figure over the limit.
+check-utilization-bad: $(FLOW_BUILD)/final.odb
+	@rm -rf $(CHECKS_BUILD)/utilization_bad
+	@if $(call utilization,$(CHECKS_BUILD)/utilization_bad,tests/cases/utilization_extra_srams.tcl); then \
+	  echo "utilization check passed two extra banks"; exit 1; fi; \
+	grep -q "in 16 macros" $(CHECKS_BUILD)/utilization_bad/openroad.log && \
+	  grep -q "^UTILIZATION FAIL" $(CHECKS_BUILD)/utilization_bad/openroad.log \
+	  || { echo "utilization check failed for another reason"; exit 1; }; \
+	echo "utilization check failed on two extra banks, as it must"
+
+# CLOCK ARRIVALS ON THE EXTRACTED LAYOUT
+# The SPEF names some channel-mouth nets like their buffers and OpenSTA cannot place them, so its warnings stay in
+# the log and only their presence is printed.
+clock_report = mkdir -p $(1) && \
+  env $(STAGE_ENV) CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF_SLOW=$(FLOW_BUILD)/final_slow.spef \
+    CHECK_SPEF_FAST=$(FLOW_BUILD)/final_fast.spef CHECK_REPORT=$(1)/clocks.txt CHECK_CASE=$(2) \
+  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clocks.tcl > $(1)/openroad.log 2>&1; \
+  status=$$?; ! grep -q "STA-1652" $(1)/openroad.log || echo "the SPEF names pins that the database lacks (STA-1652 in $(1)/openroad.log)"; \
+  grep -v "STA-1652\|INFO ODB" $(1)/openroad.log; \
+  test $$status -eq 0 && grep -q "^CLOCKS PASS$$" $(1)/openroad.log
+
+check-clocks: $(FLOW_BUILD)/final.odb $(SPEF_FILES) $(SRAM_LIBS)
+	@rm -rf $(CHECKS_BUILD)/clocks
+	@$(call clock_report,$(CHECKS_BUILD)/clocks,)
+
+# Every SRAM clock pin moved to the clock root must miss the lead window.
+check-clocks-bad: $(FLOW_BUILD)/final.odb $(SPEF_FILES) $(SRAM_LIBS)
+	@rm -rf $(CHECKS_BUILD)/clocks_bad
+	@if $(call clock_report,$(CHECKS_BUILD)/clocks_bad,tests/cases/clocks_sram_on_root.tcl); then \
+	  echo "clock check passed SRAMs on the clock root"; exit 1; fi; \
+	grep -q "^CLOCKS FAIL 14 SRAMs outside the lead window$$" $(CHECKS_BUILD)/clocks_bad/openroad.log \
+	  || { echo "clock check failed for another reason"; exit 1; }; \
+	echo "clock check failed on SRAMs on the clock root, as it must"

@@ -58,6 +58,53 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 403 "$split buffers split clock nets over the fanout limit."
+
+# FAR SINKS
+# The builder hangs some read registers in the channels straight on a trunk net above the SRAM, whose wire then
+# runs round the macro and gave 471 ps of clock slew at the typical corner. Registers more than 100 um from their
+# clock driver get a leaf buffer of their own, shared by neighbours within 60 um.
+set far_limit [expr {100 * $dbu}]
+set near_limit [expr {60 * $dbu}]
+set leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $x $y [get_pins [$iterm getName /]] $iterm]
+    }
+  }
+  set far [lsort -integer -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] x0 y0
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink x y
+      if {[llength $group] < 8 && abs($x - $x0) + abs($y - $y0) <= $near_limit} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 0] / double($dbu) / [llength $group]}]
+      set y [expr {$y + [lindex $sink 1] / double($dbu) / [llength $group]}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap sink $group {lindex $sink 2}] -location [list $x $y] \
+      -buffer_name clkbuf_far_$leaves -net_name clk_far_$leaves
+    [[lindex $group 0 3] getNet] setSigType CLOCK
+    incr leaves
+  }
+}
+utl::info FLW 404 "$leaves leaf buffers for registers far from their clock driver."
 estimate_parasitics -placement
 
 # Latest rising clock arrival at a pin, in ns, at one corner.

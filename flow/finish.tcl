@@ -1,6 +1,6 @@
 source flow/load.tcl
 set ::clock_tree_built 1
-read_stage route
+read_stage eco
 
 set block [ord::get_db_block]
 set results $::env(FLOW_BUILD)

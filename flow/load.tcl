@@ -69,7 +69,7 @@ proc share_ties {tie_cell} {
         append name _
       }
       set tie [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $port] connect $net
       foreach member [lrange $members $first [expr {$first + 7}]] {
         set iterm [lindex $member 1]

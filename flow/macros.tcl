@@ -72,6 +72,9 @@ set corridor_y0 [expr {$map_top_y + $map_height}]
 set column_y [snap_y [expr {$corridor_y0 + $corridor_height}]]
 
 # BEAMLET 0 BANKS
+# SRAMs never abut. Their wells and buried n-layer reach the macro edge, and the kit's rules want 3.2 um of p-well
+# between n-buried-layer regions on different nets.
+set macro_gap 4.0
 # Beamlet 0's pixels enter on the notch's west edge, so its three slots climb the west column toward them. Each slot
 # is a facing pair (even below, odd above) around its own channel, whose mouth opens east into beamlet 0's datapath.
 set channels [list [list map $map_channel]]
@@ -81,7 +84,7 @@ foreach slot {0 1 2} {
   set odd_y [snap_y [expr {$y + $bank_height + $channel_width}]]
   put [dict get $banks 0 $slot odd] 0 $odd_y R0
   lappend channels [list beamlet0_slot$slot [list 0 [expr {$y + $bank_height}] $bank_width $odd_y]]
-  set y [expr {$odd_y + $bank_height}]
+  set y [snap_y [expr {$odd_y + $bank_height + $macro_gap}]]
 }
 if {$y > $a} {
   utl::error FLW 104 [format "Beamlet 0 banks reach %.1f um, above the core height of %.1f um." $y $a]
@@ -92,7 +95,7 @@ if {$y > $a} {
 # Each slot is one row of two strips end to end (even west, odd east), pins up, with its own channel above. The
 # mouths open west into the lower elbow, where beamlet 1's datapath lies.
 set odd_x [snap_x_down [expr {$core_width - $bank_width}]]
-set strip_x [snap_x_down [expr {$odd_x - $bank_width}]]
+set strip_x [snap_x_down [expr {$odd_x - $bank_width - $macro_gap}]]
 if {$strip_x < $bank_width} {
   utl::error FLW 105 "The south arm is too short for two strips beside the west column."
 }
@@ -110,9 +113,11 @@ if {$y > $a / 2} {
 
 # HALOS AND ROWS
 # Halos are set per edge, not by the platform's uniform 40 um, so the channels keep rows for the read registers and
-# the tie cells of the BIST and mask pins. The pin edge keeps one row clear for pin access, the ends a few sites.
+# the tie cells of the BIST and mask pins. The long edges keep one row clear, for pin access on the pin edge and for
+# well spacing on the back, where cells against the macro broke Metal1, n-well and p-select spacing. The ends keep
+# a few sites.
 set halo_pin $row_height
-set halo_back 0.0
+set halo_back $row_height
 set halo_end [expr {5 * $site_width}]
 set keepouts {}
 foreach inst [$block getInsts] {

@@ -183,9 +183,10 @@ proc split_at_mouth {net loads channel} {
     if {abs($edge - ($west ? $x0 : $x1)) > 160 * $::site_width} continue
     if {$left < [$rowbox xMin] || $left + $::buffer_width > [$rowbox xMax]} continue
 
+    # A net never takes its buffer's name, since the written netlist would then declare one name twice.
     set buffer_name mouth_${name}_$::inserted
     set buffer [odb::dbInst_create $::block $::buffer_master $buffer_name]
-    set output [odb::dbNet_create $::block $buffer_name]
+    set output [odb::dbNet_create $::block ${buffer_name}_net]
     $buffer setOrient [$row getOrient]
     $buffer setLocation $left [$rowbox yMin]
     $buffer setPlacementStatus FIRM

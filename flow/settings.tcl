@@ -1,6 +1,8 @@
 # FLOORPLAN
 set utilization 0.53
-set tree_and_repair 0.15
+# Scan, mouth and port buffers, the tree and every repair grew the cells by 43% from synthesis to the first routed
+# pass (681,917 to 977,702 um2). The outline is sized with that growth and fixed from here on.
+set tree_and_repair 0.43
 set channel_width 100.0
 set corridor_height 110.0
 

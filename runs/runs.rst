@@ -116,3 +116,23 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 router markers; kit deck 9 rules failing; LVS pass
      - 0.978 mm2
      - *First sign-off checks on the routed pass*
+   * - routed pass, macros spaced, far clock sinks buffered (earlier outline)
+     - working tree
+     - route
+     - -0.574 (extracted)
+     - -9.30
+     - -0.094 at fast, -0.083 at slow
+     - 0
+     - 0
+     - 0.863 mm2 placed
+     - *Outline at 53%, macro spacing and the timing ECO stage*
+   * - placement on the 53% outline
+     - working tree
+     - global route (after the tree)
+     - +0.045 placed, -0.427 at global route
+     - 0 placed
+     - +0.080 at fast after the tree
+     - 0
+     - not run
+     - 0.863 mm2 placed, 50.2%
+     - *Outline at 53%, macro spacing and the timing ECO stage*

@@ -6,32 +6,32 @@ Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in
 
 ## Targets and results
 
-Figures come from the runs named; the design is **not signed off**. The whole sign-off run (`make signoff`) has not been made yet; the block has been routed once on the current RTL.
+Figures come from the runs named; the design is **not signed off**. The whole sign-off run (`make signoff`) has not been made yet. The RTL is frozen (see below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty) | 138 MHz (7.25 ns) | placed WNS -0.086 ns, TNS -0.09 ns (ideal clocks); -0.473 ns with global-route parasitics | placement G, commit d3e79eb |
-| ECO clock | 143 MHz (7.0 ns) | placed WNS -0.336 ns | placement G |
-| setup and hold after routing, extracted | no violation | setup -0.094 ns (2 endpoints) at slow; hold -0.107 ns (10 endpoints) at fast, -0.068 ns at slow | routed pass on placement G, commit c2bf5df |
+| core clock, slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty) | 138 MHz (7.25 ns) | placed WNS +0.045 ns (ideal clocks), +0.089 ns after the tree, -0.427 ns at global route | placement on the 53% outline |
+| ECO clock | 143 MHz (7.0 ns) | placed WNS -0.205 ns | placement on the 53% outline |
+| setup and hold after routing, extracted | no violation | setup -0.574 ns at slow, hold -0.094 ns at fast, before the timing ECO (earlier outline) | routed pass with spaced macros |
 | throughput | 1000 pixels per 1000 cycles per beamlet | 1000 | bench `workload`, commit d3e79eb |
 | row latency | at most 17 cycles, fixed | 16 on every row | bench `workload` |
-| size | about 31,000 cells, 14 SRAMs | 39,611 cells without synthesis buffers (1,703 shared ties included), 8,203 flops, 14 SRAMs, at `REF_PERIODS` = 2; 37,030 at the trial synthesis | `make synth`, commit d3e79eb |
-| utilization | 53% over the L | 55.1% placed, before the clock tree | placement G |
-| outline | 2:1, northeast quarter notched | die 3235.68 x 1617.84 um, notch from (1618.08, 808.92) | placement G |
-| pin edges, macro orientations, chains, layers | as specified | all met; 8 core chains and 1 ring chain | `make flow-ci`, placement G |
-| global-route overflow | none | 0 on every layer and at every channel mouth | placement G |
-| static IR drop | within 3% per rail | not measured (the power check stops on the final netlist) | `signoff --only timing,layout`, commit c2bf5df |
-| routing, antennas | clean | 0 router markers, 0 antenna violations; 76 slew and capacitance misses | routed pass on placement G |
-| DRC, LVS (kit decks) | clean | LVS passes; DRC fails 9 rules at abutting SRAM strips and SRAM edges | `signoff --only decks` on the routed pass, commit c2bf5df |
-| function checks | bench, mutants (85% and 70%) | bench 16 of 16; mutants 29 of 30 and 18 of 20 | `signoff --only lock,design,bench,mutants`, commit d3e79eb |
-| constraints | sign-off's sdc, constrained, exceptions | pass | `signoff --early` on placement G |
+| size | about 31,000 cells, 14 SRAMs | 39,611 cells without synthesis buffers (1,703 shared ties included), 8,203 flops, 14 SRAMs, at `REF_PERIODS` = 2 | `make synth`, commit d3e79eb |
+| utilization | 53% over the L, fixed at RTL freeze | outline sized for 53% from the routed pass; 50.2% placed, before the tree | placement on the 53% outline |
+| outline | 2:1, northeast quarter notched | die 3386.88 x 1693.44 um (5,735,478 um2), notch from (1693.44, 846.72) | floorplan |
+| pin edges, macro orientations, chains, layers | as specified | all met; 8 core chains and 1 ring chain | `make flow-ci`, placement on the 53% outline |
+| global-route overflow | none | 0 on every layer and at every channel mouth | placement on the 53% outline |
+| static IR drop | within 3% per rail | VSS 3.12% on the earlier outline (rails half under SRAMs), VDD 0.14% | `signoff --only power,ir` on a copy of the first routed pass |
+| routing, antennas | clean | 0 router markers, 0 antenna violations | routed pass with spaced macros |
+| DRC, LVS (kit decks) | clean | LVS passes; DRC failed 9 rules at abutting SRAMs and SRAM edges, now spaced, not run again | `signoff --only decks`, commit c2bf5df |
+| function checks | bench, coverage 90%, mutants (85% and 70%) | bench 16 of 16; lines 99.6%, branches 99.1%; mutants 29 of 30 and 18 of 20 | `make function` |
+| crossings | every crossing listed | 10 of 10 items, 104 crossings | `signoff --only crossings` on a copy of the first routed pass |
+| constraints | sign-off's sdc, constrained, exceptions | pass | `signoff --early` on the placement on the 53% outline |
 
 ## Status
 
-- Closed: specification, interface and review table; RTL of the whole slice at full size; reference model and self-checking bench (twelve runs, all passing); constraints for `func` and `shift`; ORFS synthesis and the own stages through placement on the designed L-shaped floorplan, with scan stitched and no global-route overflow; the four-state reset and scan shift checks.
-- Open: repair after global routing (setup, hold, slew and capacitance are still missed after routing), the whole sign-off run in both modes with its pending list, the RTL freeze and the outline at 53%, then the 143 MHz ECO. The clock-tree, routing, fill and GDS stages exist in `flow/` and have run once on the current RTL.
-- A surviving mutant of the registered fill gate has no catching scenario yet (*Forssa-CCE verification*, section *Mutant survivors*).
-- The misses of the first sign-off checks stand in `signoff/pending`, each with its figure. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
+- Closed: specification, interface and review table; RTL of the whole slice at full size; reference model and self-checking bench (twelve runs, all passing) with 99.6% line and 99.1% branch coverage; constraints for `func` and `shift`; crossing entries; power sources where the chip's TopMetal2 crosses the block's TopMetal1 (*Forssa-CCE integration notes*, section *Power*); ORFS synthesis and the own stages from floorplan to GDS; the four-state reset, scan shift, utilization and clock-arrival checks.
+- RTL freeze: the RTL is frozen at commit d3e79eb. The outline follows from it (*Forssa-CCE specification*, section *Outline*), and a later RTL change needs a reason from a report, a review finding or a failing test.
+- Open: the timing ECO stage (`flow/eco.tcl`) has not run to its end, so slack, slew and capacitance after routing are still missed; the whole sign-off run in both modes and `runs/signoff.csv`; the kit's DRC on the spaced macros; the SRAM clock leads on extracted wires; then the 143 MHz ECO. The misses stand in `signoff/pending`, each with its figure, and `runs/outline_and_eco.rst` has the runs. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
 
 ## Layout of the repository
 
@@ -52,6 +52,6 @@ The flow needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `re
 
 ## Test command
 
-`bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input case. It ends with a line `N passed, M failed`.
+`bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input case, and the four-state reset and scan shift checks with theirs. It ends with a line `N passed, M failed`.
 
-Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make signoff` (the whole sign-off, hours), `make help`.
+Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks`, `make signoff` (every stage to GDS, the own checks and the whole sign-off, hours; `RECORD=1` records `runs/signoff.csv`), `make help`.
