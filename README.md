@@ -31,7 +31,7 @@ Figures come from the runs named; the design is **not signed off**. The whole si
 
 - Closed: specification, interface and review table; RTL of the whole slice at full size; reference model and self-checking bench (twelve runs, all passing) with 99.6% line and 99.1% branch coverage; constraints for `func` and `shift`; crossing entries; power sources where the chip's TopMetal2 crosses the block's TopMetal1 (*Forssa-CCE integration notes*, section *Power*); ORFS synthesis and the own stages from floorplan to GDS; the four-state reset, scan shift, utilization and clock-arrival checks.
 - RTL freeze: the RTL is frozen at commit d3e79eb. The outline follows from it (*Forssa-CCE specification*, section *Outline*), and a later RTL change needs a reason from a report, a review finding or a failing test.
-- Open: the timing ECO stage (`flow/eco.tcl`) has not run to its end, so slack, slew and capacitance after routing are still missed; the whole sign-off run in both modes and `runs/signoff.csv`; the kit's DRC on the spaced macros; the SRAM clock leads on extracted wires; then the 143 MHz ECO. The misses stand in `signoff/pending`, each with its figure, and `runs/outline_and_eco.rst` has the runs. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
+- Open: the timing ECO stage (`flow/eco.tcl`) has not run to its end, so slack, slew and capacitance after routing are still missed; the whole sign-off run in both modes and `runs/signoff.csv`; the kit's DRC on the spaced macros; the SRAM clock leads on extracted wires; then the 143 MHz ECO. The misses stand in `signoff/pending` and those of the own layout checks in `scripts/pending`, each with its figure, and `runs/outline_and_eco.rst` has the runs. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
 
 ## Layout of the repository
 
