@@ -68,6 +68,11 @@ The ECO stage (``flow/eco.tcl``) extracts the routed wires, repairs slew and cap
      - -0.427
      - -0.100, -0.412
      - 0
-     - routing
+     - not run
+   * - 53% outline, routed and extracted (1,829 s)
+     - -0.170 (TNS -0.50)
+     - +0.117, -0.005
+     - 0
+     - 0, and 0 antenna violations
 
-Not run yet: the ECO stage to its end on either outline, fill, extraction, the final timing, the GDS and sign-off on the 53% outline.
+On the 53% outline the ECO stage's repair found 107 slew and 2 fanout misses within its margins (47 cells resized, 39 buffers), 7 drivers still over a limit (7 more buffers), and 54 hold endpoints (54 hold buffers). Not run to the end yet: the second routing of the ECO stage, fill, extraction, the final timing, the GDS and sign-off on the 53% outline.

@@ -117,7 +117,7 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0.978 mm2
      - *First sign-off checks on the routed pass*
    * - routed pass, macros spaced, far clock sinks buffered (earlier outline)
-     - working tree
+     - 2de2590 (before the outline)
      - route
      - -0.574 (extracted)
      - -9.30
@@ -127,7 +127,7 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0.863 mm2 placed
      - *Outline at 53%, macro spacing and the timing ECO stage*
    * - placement on the 53% outline
-     - working tree
+     - 2de2590
      - global route (after the tree)
      - +0.045 placed, -0.427 at global route
      - 0 placed
@@ -135,4 +135,14 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0
      - not run
      - 0.863 mm2 placed, 50.2%
+     - *Outline at 53%, macro spacing and the timing ECO stage*
+   * - routed pass on the 53% outline
+     - 2de2590
+     - route
+     - -0.170 (extracted)
+     - -0.50
+     - -0.005 at fast, +0.117 at slow
+     - 0
+     - 0
+     - 0.863 mm2 placed
      - *Outline at 53%, macro spacing and the timing ECO stage*

@@ -12,7 +12,7 @@ Figures come from the runs named; the design is **not signed off**. The whole si
 |---|---|---|---|
 | core clock, slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty) | 138 MHz (7.25 ns) | placed WNS +0.045 ns (ideal clocks), +0.089 ns after the tree, -0.427 ns at global route | placement on the 53% outline |
 | ECO clock | 143 MHz (7.0 ns) | placed WNS -0.205 ns | placement on the 53% outline |
-| setup and hold after routing, extracted | no violation | setup -0.574 ns at slow, hold -0.094 ns at fast, before the timing ECO (earlier outline) | routed pass with spaced macros |
+| setup and hold after routing, extracted | no violation | setup -0.170 ns (TNS -0.50 ns) at slow, hold -0.005 ns at fast and +0.117 ns at slow, before the timing ECO | routed pass on the 53% outline, commit 2de2590 |
 | throughput | 1000 pixels per 1000 cycles per beamlet | 1000 | bench `workload`, commit d3e79eb |
 | row latency | at most 17 cycles, fixed | 16 on every row | bench `workload` |
 | size | about 31,000 cells, 14 SRAMs | 39,611 cells without synthesis buffers (1,703 shared ties included), 8,203 flops, 14 SRAMs, at `REF_PERIODS` = 2 | `make synth`, commit d3e79eb |
@@ -21,7 +21,7 @@ Figures come from the runs named; the design is **not signed off**. The whole si
 | pin edges, macro orientations, chains, layers | as specified | all met; 8 core chains and 1 ring chain | `make flow-ci`, placement on the 53% outline |
 | global-route overflow | none | 0 on every layer and at every channel mouth | placement on the 53% outline |
 | static IR drop | within 3% per rail | VSS 3.12% on the earlier outline (rails half under SRAMs), VDD 0.14% | `signoff --only power,ir` on a copy of the first routed pass |
-| routing, antennas | clean | 0 router markers, 0 antenna violations | routed pass with spaced macros |
+| routing, antennas | clean | 0 router markers, 0 antenna violations, 0 overflow | routed pass on the 53% outline |
 | DRC, LVS (kit decks) | clean | LVS passes; DRC failed 9 rules at abutting SRAMs and SRAM edges, now spaced, not run again | `signoff --only decks`, commit c2bf5df |
 | function checks | bench, coverage 90%, mutants (85% and 70%) | bench 16 of 16; lines 99.6%, branches 99.1%; mutants 29 of 30 and 18 of 20 | `make function` |
 | crossings | every crossing listed | 10 of 10 items, 104 crossings | `signoff --only crossings` on a copy of the first routed pass |
