@@ -146,3 +146,13 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0
      - 0.863 mm2 placed
      - *Outline at 53%, macro spacing and the timing ECO stage*
+   * - 53% outline after the ECO stage, final timing
+     - 2de2590
+     - GDS
+     - -0.115 (func, slow)
+     - -0.38
+     - +0.008 at fast, +0.112 at slow
+     - 0
+     - 0
+     - not recorded
+     - *Outline at 53%, macro spacing and the timing ECO stage*

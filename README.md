@@ -12,7 +12,7 @@ Figures come from the runs named; the design is **not signed off**. The whole si
 |---|---|---|---|
 | core clock, slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty) | 138 MHz (7.25 ns) | placed WNS +0.045 ns (ideal clocks), +0.089 ns after the tree, -0.427 ns at global route | placement on the 53% outline |
 | ECO clock | 143 MHz (7.0 ns) | placed WNS -0.205 ns | placement on the 53% outline |
-| setup and hold after routing, extracted | no violation | setup -0.170 ns (TNS -0.50 ns) at slow, hold -0.005 ns at fast and +0.117 ns at slow, before the timing ECO | routed pass on the 53% outline, commit 2de2590 |
+| setup and hold after routing, extracted | no violation | func: setup -0.115 ns (TNS -0.38 ns, 7 endpoints) at slow, hold +0.112 ns at slow and +0.008 ns at fast; shift: setup +18.578 ns, hold +0.008 ns (the flow's final timing after the ECO stage; -0.170 ns and -0.005 ns before it) | routed pass on the 53% outline, commit 2de2590 |
 | throughput | 1000 pixels per 1000 cycles per beamlet | 1000 | bench `workload`, commit d3e79eb |
 | row latency | at most 17 cycles, fixed | 16 on every row | bench `workload` |
 | size | about 31,000 cells, 14 SRAMs | 39,611 cells without synthesis buffers (1,703 shared ties included), 8,203 flops, 14 SRAMs, at `REF_PERIODS` = 2 | `make synth`, commit d3e79eb |
@@ -31,7 +31,7 @@ Figures come from the runs named; the design is **not signed off**. The whole si
 
 - Closed: specification, interface and review table; RTL of the whole slice at full size; reference model and self-checking bench (twelve runs, all passing) with 99.6% line and 99.1% branch coverage; constraints for `func` and `shift`; crossing entries; power sources where the chip's TopMetal2 crosses the block's TopMetal1 (*Forssa-CCE integration notes*, section *Power*); ORFS synthesis and the own stages from floorplan to GDS; the four-state reset, scan shift, utilization and clock-arrival checks.
 - RTL freeze: the RTL is frozen at commit d3e79eb. The outline follows from it (*Forssa-CCE specification*, section *Outline*), and a later RTL change needs a reason from a report, a review finding or a failing test.
-- Open: the timing ECO stage (`flow/eco.tcl`) has not run to its end, so slack, slew and capacitance after routing are still missed; the whole sign-off run in both modes and `runs/signoff.csv`; the kit's DRC on the spaced macros; the SRAM clock leads on extracted wires; then the 143 MHz ECO. The misses stand in `signoff/pending` and those of the own layout checks in `scripts/pending`, each with its figure, and `runs/outline_and_eco.rst` has the runs. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
+- Open: the timing ECO stage (`flow/eco.tcl`) meets hold but leaves setup at -0.115 ns, since its second full routing moves the detours; the whole sign-off run in both modes and `runs/signoff.csv`; the kit's DRC on the spaced macros; the SRAM clock leads on extracted wires; then the 143 MHz ECO. The misses stand in `signoff/pending` and those of the own layout checks in `scripts/pending`, each with its figure, and `runs/outline_and_eco.rst` has the runs. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
 
 ## Layout of the repository
 
