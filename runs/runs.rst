@@ -156,3 +156,13 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0
      - not recorded
      - *Outline at 53%, macro spacing and the timing ECO stage*
+   * - first whole sign-off run, 53% outline
+     - 2de2590 (flow), d262bb1 (configuration)
+     - sign-off
+     - -0.131 (func, slow)
+     - -0.51
+     - -0.009 at fast, +0.109 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.973 mm2, 52.83%
+     - *Whole sign-off runs on the 53% outline*
