@@ -28,7 +28,7 @@ early: $(FLOW_BUILD)/place.odb
 
 # The whole run: every stage to GDS, the final timing reports, the project's own checks and then sign-off, whose
 # verdict decides. RECORD=1 writes the figures to runs/signoff.csv.
-signoff: final gds
+signoff: final gds image
 	@status=0; $(MAKE) --no-print-directory -k checks layout-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record) || status=1; \
 	exit $$status

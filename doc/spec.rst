@@ -357,7 +357,7 @@ All figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns of set
      - 24 ns of the 40-ns ring period
      - 24 ns
 
-The SRAM clock pins are fed 0.5 to 0.8 ns ahead of the registers. That pays most of the SRAM's input hold (0.85 ns on ``A_ADDR``, 1.05 ns on ``A_DIN``) and gives the read register at the bank time for its short wire. The RTL is pipelined so that every stage fits 6.35 ns at placement, leaving the ECO to 143 MHz only what routing and extraction take.
+The SRAM clock pins are fed 0.5 to 0.8 ns ahead of the registers. That pays most of the SRAM's input hold (0.85 ns on ``A_ADDR``, 1.05 ns on ``A_DIN``) and gives the read register at the bank time for its short wire. The tree stage sets the lead on placement estimates; the timing ECO stage measures it again on the extracted wires against the mean ``clk`` register and puts a buffer on the clock pin of any SRAM that leads by more than 0.77 ns. The same stage delays the clock of a register that misses setup by a buffer on its leaf (useful skew), where the paths that the register launches keep 1 ns of setup slack and its data pins 0.15 ns of hold slack. The RTL is pipelined so that every stage fits 6.35 ns at placement, leaving the ECO to 143 MHz only what routing and extraction take.
 
 Units
 -----

@@ -7,8 +7,8 @@ $(FLOW_BUILD)/route.odb: $(call stamp,$(FLOW_BUILD)/cts.odb flow/route.tcl flow/
 	@$(call run_stage,route)
 
 # TIMING ECO
-# Setup, hold and the electrical limits are repaired on the extracted routed wires, and only the touched nets are
-# routed again.
+# Setup, hold, the electrical limits and the SRAM clock leads are repaired on the extracted routed wires. Only the
+# touched nets get new global routes; the detailed router then routes the design again on the kept guides.
 $(FLOW_BUILD)/eco.odb: $(call stamp,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/load.tcl flow/settings.tcl $(FUNC_SDC))
 	@$(call run_stage,eco)
 
@@ -50,9 +50,15 @@ $(FLOW_BUILD)/final.gds: $(call stamp,$(FLOW_BUILD)/final.odb flow/gds.py)
 	  $(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/logs/gds.log; rm -f $@; exit 1; }; cat $(FLOW_BUILD)/logs/gds.time
 
-.PHONY: cts route eco final gds
+# LAYOUT PICTURE
+# The routing layers of the final GDS, for the record of the run (runs/final.png is a copy).
+$(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/final.gds flow/layout_image.py
+	@$(PYTHON_EXE) flow/layout_image.py $< $@
+
+.PHONY: cts route eco final gds image
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/final_timing_func.txt $(FLOW_BUILD)/reports/final_timing_shift.txt
 gds: $(FLOW_BUILD)/final.gds
+image: $(FLOW_BUILD)/reports/final.png

@@ -24,24 +24,37 @@ proc record_slack {label} {
 # The repair works on the routed wires, extracted as the finishing stage extracts them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(FLOW_BUILD)/eco_slow.spef
-adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
+adjust_rc -res_factor 0.88 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(FLOW_BUILD)/eco_fast.spef
+# Placement estimates first, so that the nets that the repair changes are estimated from their placement; the
+# SPEF then stands for every other net.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_BUILD)/eco_$corner.spef
 }
 record_slack routed
 
+# GLOBAL ROUTES KEPT
+# The global router follows the edits from here on, so that only the nets that the repair changes get new
+# guides. Every other net keeps the guides of the routing stage, and with them its detours and its parasitics.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal1 0.65
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
 # SNAPSHOT
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
 }
 
 # REPAIR
 # Setup is repaired in the functional case and hold with the test controls free, so that shift paths are covered.
-# Margins are small, since the parasitics are the routed ones.
 repair_design -slew_margin 40 -cap_margin 20
 
 # A weak gate that drives a detoured wire, such as the arbiter's grant into the mouth of a channel (180 fF and 2.7 ns
@@ -113,10 +126,158 @@ dict for {name driver} $drivers {
 }
 utl::info FLW 608 "[dict size $drivers] drivers over the slew or capacitance limit after repair, $split buffers added."
 
-repair_timing -setup -setup_margin 0.03 -skip_last_gasp
+# SRAM CLOCK LEADS
+# The plan has each SRAM clock pin lead the mean clk register by 0.5 to 0.8 ns at the slow corner. On the routed
+# pass four SRAMs of beamlet 1 led by 0.82 to 0.87 ns. An SRAM that leads by more than sram_lead_ns gets a buffer
+# on its own clock pin, while its outputs keep sram_out_ns of setup slack; two rounds at most.
+set sram_lead_ns 0.77
+set sram_out_ns 0.3
+proc clock_arrival {pin corner} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[lindex $tag 1] ne $corner || ![string match "*(clock prop)*" $tag]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$arrival eq "" || $time > $arrival} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  return $arrival
+}
+proc sram_leads {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set srams {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [clock_arrival $pin slow]
+    if {$arrival eq ""} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend srams $pin $arrival
+    } else {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set count 0
+  foreach {pin arrival} $srams {
+    set lead [expr {$mean - $arrival}]
+    if {$lead <= $::sram_lead_ns} continue
+    set out_slack INF
+    foreach out [get_pins -of_objects [$pin instance]] {
+      if {[get_property $out direction] ne "output"} continue
+      set slack [get_property $out slack_max]
+      if {[string is double -strict $slack] && ($out_slack eq "INF" || $slack < $out_slack)} {
+        set out_slack $slack
+      }
+    }
+    if {$out_slack ne "INF" && $out_slack < $::sram_out_ns} {
+      utl::info FLW 612 [format "SRAM %s leads by %.3f ns, but its outputs keep only %.3f ns: left." \
+        [get_full_name [$pin instance]] $lead $out_slack]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name eco_sram_clock_$::sram_clock -net_name eco_sram_clock_net_$::sram_clock
+    [$iterm getNet] setSigType CLOCK
+    utl::info FLW 613 [format "SRAM %s led by %.3f ns: clock pin behind eco_sram_clock_%d." \
+      [get_full_name [$pin instance]] $lead $::sram_clock]
+    incr ::sram_clock
+    incr count
+  }
+  return $count
+}
+set sram_clock 0
+foreach round {1 2} {
+  if {![sram_leads]} break
+}
+set line "SRAM clock leads: $sram_clock buffers on SRAM clock pins"
+puts $summary $line
+
+# USEFUL SKEW
+# On the routed pass the registers that miss setup sit on clock leaves that arrive up to 0.3 ns before their
+# launching registers' leaves, while the paths that they launch themselves keep over 2 ns and their data pins
+# over 0.25 ns of hold. Such a register's clock pin is moved behind a buffer of its own on its leaf, which delays
+# its capture edge by the buffer. A register whose setup slack is under skew_slack_ns qualifies only while every
+# path that it launches keeps skew_launch_ns of setup slack and each of its data pins skew_hold_ns of hold slack;
+# registers on one leaf share the buffer. Two rounds at most. The margins above zero (here and in the setup
+# repair) cover the detailed routes of the touched nets, which the repair sees as placement estimates: with
+# 0.03 and 0.05 ns the repair read +0.054 ns and the routed result -0.011 ns.
+set skew_slack_ns 0.10
+set skew_launch_ns 1.0
+set skew_hold_ns 0.15
+set skew 0
+proc useful_skew {} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::skew_slack_ns] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set groups [dict create]
+  foreach endpoint $endpoints {
+    set iterm [sta::sta_to_db_pin $endpoint]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set pins [dict create]
+    foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+      dict set pins [get_property $pin lib_pin_name] $pin
+    }
+    if {![dict exists $pins CLK] || ![dict exists $pins Q]} continue
+    set slack [get_property [dict get $pins Q] slack_max]
+    if {![string is double -strict $slack] || $slack < $::skew_launch_ns} continue
+    set hold_ok 1
+    dict for {port pin} $pins {
+      if {$port eq "CLK" || [get_property $pin direction] ne "input"} continue
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $::skew_hold_ns} {
+        set hold_ok 0
+      }
+    }
+    if {!$hold_ok} continue
+    set clock_net [[sta::sta_to_db_pin [dict get $pins CLK]] getNet]
+    if {$clock_net eq "NULL"} continue
+    set clock_net [$clock_net getName]
+    dict set groups $clock_net [$inst getName] [list $inst [dict get $pins CLK]]
+  }
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    set clock_pins {}
+    dict for {name member} $members {
+      lassign $member inst clock_pin
+      lassign [$inst getLocation] xi yi
+      set x [expr {$x + $xi / double($::dbu) / [dict size $members]}]
+      set y [expr {$y + $yi / double($::dbu) / [dict size $members]}]
+      lappend clock_pins $clock_pin
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pins -location [list $x $y] \
+      -buffer_name eco_skew_$::skew -net_name eco_skew_net_$::skew
+    [[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet] setSigType CLOCK
+    incr ::skew
+  }
+  return [dict size $groups]
+}
+foreach round {1 2} {
+  set leaves [useful_skew]
+  utl::info FLW 610 "Useful skew, round $round: $leaves groups of clock pins delayed by a buffer."
+  if {!$leaves} break
+}
+set line "useful skew: $skew buffers on clock leaves"
+puts $summary $line
+utl::info FLW 614 $line
+
+repair_timing -setup -setup_margin 0.10
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 read_sdc $::env(FUNC_SDC)
+record_slack repaired
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.
@@ -136,6 +297,24 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before $name] 1]
   }
 }
+# Nets of every new, resized or moved cell lose their wires and get new global routes.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $before $name] 2] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 check_placement
 global_connect
 set line [format "repair: %d cells new or resized, %d cells in all" $changed [llength [$block getInsts]]]
@@ -143,27 +322,24 @@ puts $summary $line
 utl::info FLW 602 $line
 
 # ROUTING AGAIN
-# The detailed router cannot work incrementally on this database. Reading back its own wires, it finds diagonal
-# jogs at the off-grid SRAM pins and ports (DRT-1010), and after a global route that starts from the routed
-# wires it broke connectivity on 1,469 nets and left over 500,000 markers. Every signal wire is therefore removed
-# and the design is routed again on the repaired netlist, with the routing stage's layers and adjustments.
+# The touched nets are routed globally on the kept guides of the others. The detailed router cannot work
+# incrementally on this database: reading back its own wires it finds diagonal jogs at the off-grid SRAM pins
+# and ports (DRT-1010), and then broke connectivity on 1,469 nets with over 500,000 markers. So every signal
+# wire is removed and the detailed router routes the whole design again on the guides, unchanged nets on the
+# routing stage's guides.
+set failed [catch {global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt} message]
+if {$failed} {
+  utl::error FLW 609 "Global route of the [dict size $touched] touched nets ends with overflow, see $reports/eco_congestion.rpt: $message"
+}
+set line "global route: [dict size $touched] nets routed again, the others on their guides"
+puts $summary $line
+utl::info FLW 611 $line
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_global_routing_layer_adjustment Metal1 0.65
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
 pin_access
-set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt} message]
-if {$failed} {
-  utl::error FLW 609 "Global route after the repair ends with overflow, see $reports/eco_congestion.rpt: $message"
-}
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement
 global_connect
 
@@ -194,14 +370,6 @@ if {$markers > 0} {
 write_stage eco
 
 
-# SLACK AFTER THE ECO
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-write_spef $::env(FLOW_BUILD)/eco_slow.spef
-adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
-write_spef $::env(FLOW_BUILD)/eco_fast.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_BUILD)/eco_$corner.spef
-}
-record_slack repaired
+# The slack after the ECO is the finishing stage's, on its own extraction of these wires; timed in this session
+# after the routing, the resizer's estimates of the edited nets stood in for the new wires (0.5 ns off once).
 close $summary

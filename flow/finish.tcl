@@ -26,12 +26,12 @@ write_def $results/final.def
 write_verilog -remove_cells $fill_cells $results/final.v
 
 # EXTRACTION
-# The platform's rules describe the typical process. Each corner's SPEF scales them by 11%, the usual spread of
-# the interconnect corners: up for the slow corner's setup, down for the fast corner's hold. Note that adjust_rc
+# The platform's rules describe the typical process. Each corner's SPEF scales them by 12%, as the sign-off's
+# corners scale the same rules: up for the slow corner's setup, down for the fast corner's hold. Note that adjust_rc
 # scales the extracted values, not the last adjusted ones.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $results/final_slow.spef
-adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
+adjust_rc -res_factor 0.88 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $results/final_fast.spef
