@@ -59,7 +59,9 @@ repair_design -slew_margin 40 -cap_margin 20
 
 # A weak gate that drives a detoured wire, such as the arbiter's grant into the mouth of a channel (180 fF and 2.7 ns
 # on an o21ai_1), is left for the resizer when it finds no buffer tree. Its far loads get buffers of their own,
-# one for each group within 100 um, and a driver with no far load gets one buffer for all its loads.
+# one for each group within 100 um, and a driver with no far load gets one buffer for all its loads. The buffers
+# stand at the driver and drive the long wire: placed at the far loads, one left an o21ai_1 driving 300 um to a
+# channel-mouth buffer at 2.595 ns (sign-off's limit 2.507 ns).
 proc split_loads {driver} {
   set net [$driver getNet]
   lassign [[$driver getInst] getLocation] x0 y0
@@ -93,12 +95,8 @@ proc split_loads {driver} {
       }
     }
     set far $rest
-    set x 0.0
-    set y 0.0
-    foreach load $group {
-      set x [expr {$x + [lindex $load 0] / double($::dbu) / [llength $group]}]
-      set y [expr {$y + [lindex $load 1] / double($::dbu) / [llength $group]}]
-    }
+    set x [expr {$x0 / double($::dbu)}]
+    set y [expr {$y0 / double($::dbu)}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group {lindex $load 2}] -location [list $x $y] \
       -buffer_name eco_split_$::split -net_name eco_split_net_$::split
     incr ::split
