@@ -166,3 +166,13 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - 0.973 mm2, 52.83%
      - *Whole sign-off runs on the 53% outline*
+   * - second whole sign-off run, ECO on kept global routes
+     - 22138f9
+     - sign-off
+     - +0.102 (func, slow)
+     - 0
+     - +0.045 at fast, +0.171 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.974 mm2, 52.85%
+     - *Whole sign-off runs on the 53% outline*

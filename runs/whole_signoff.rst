@@ -70,3 +70,96 @@ The own layout checks on the same database (``make layout-checks``): utilization
 50,856 cells and 1,219,145 um2 in 14 SRAMs over 4,149,351 um2), within 53%; clock arrivals: 4 of the 14 SRAM clock
 pins lead the mean clk register by 0.816 to 0.870 ns at slow, outside 0.5 to 0.8 ns (the four beamlet 1 SRAMs
 s0_even, s0_odd, s1_odd and the map). The clk registers' arrivals spread over 0.967 ns at slow (2.069 to 3.035 ns).
+
+ECO stage on kept global routes
+-------------------------------
+
+The first run's setup misses were a clock skew and a lost repair. The worst path, ``job_tag`` to
+``list_write_pointer[0]`` of stream 4 in the beamlet 0 row buffer, is 28 cells deep; its capture leaf arrived 0.315
+ns before its launch leaf (0.23 ns after reconvergence), while the paths that the capturing registers launch kept
+over 2.3 ns and their data pins over 0.26 ns of hold. And the ECO stage of 2de2590 routed the whole design again
+from new global routes, so the detours that its repair had been sized for moved (-0.170 ns before the repair, -0.115
+ns after it).
+
+The stage (``flow/eco.tcl``) now
+
+- opens ``global_route -start_incremental`` before the repair, gives the nets of every new, resized or moved cell
+  new global routes at ``-end_incremental`` (470 to 520 nets), and keeps the routing stage's guides for every other
+  net. The detailed router still routes every net again from the guides, since it cannot work incrementally on
+  this database (DRT-1010);
+- puts a buffer on the clock pin of an SRAM that leads the mean ``clk`` register by more than 0.77 ns on the
+  extracted wires (four beamlet 1 SRAMs, 0.826 to 0.871 ns);
+- delays the clock of a register with under 0.10 ns of setup slack by a ``sg13g2_buf_2`` on its leaf, where every
+  path it launches keeps 1.0 ns of setup and its data pins 0.15 ns of hold (11 and 4 leaves in two rounds);
+- repairs setup with a 0.10 ns margin and hold with 0.05 ns;
+- scales the extracted RC by 12% for each corner, as sign-off scales the same rules (was 11%), also in the
+  finishing stage.
+
+Three runs of the stage, each from the same routed database (``route.odb`` of 2de2590), 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage version
+     - repair's own figure (slow setup)
+     - flow's final timing (func slow setup, fast hold)
+     - sign-off
+   * - skew and setup margins 0.03 and 0.05 ns (d330b3c)
+     - +0.054
+     - -0.011 ns (2 endpoints), +0.054 ns
+     - setup -0.009 ns (2 endpoints); slew 2.595 ns on ``eco_split_022185/A`` and ``_55609_/Y`` (limit 2.507 ns)
+   * - margins 0.10 ns, split buffers at the driver (22138f9)
+     - +0.116
+     - +0.101 ns, +0.046 ns
+     - second whole run, below
+   * - split also for drivers over a limit on the routed wires (this commit's successor)
+     - +0.116
+     - +0.125 ns, +0.053 ns
+     - third whole run
+
+The slew miss of d330b3c came from a split buffer that the stage had placed at the far load: ``_55609_``
+(``o21ai_1``) then drove 300 um of wire to it. Split buffers now stand at the driver and drive the long wire.
+
+Second whole run (flow of 22138f9)
+----------------------------------
+
+48 minutes. ``SIGNOFF OPEN forssa_cce (not signed off): 28 passed; open: electrical``. Every timing item passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - func, slow
+     - +0.102
+     - +0.171
+   * - func, typical
+     - +2.114
+     - +0.110
+   * - func, fast
+     - +2.606
+     - +0.045
+   * - shift, slow
+     - +18.561
+     - +0.171
+   * - shift, typical
+     - +19.340
+     - +0.110
+   * - shift, fast
+     - +19.517
+     - +0.045
+
+No check fails in either mode at any corner (17,886 setup and 17,783 hold checks in func). DRC: 0 markers in
+the kit's deck; LVS passes; IR drop within 3%; parasitics on every net; clocks pass. Cell area 973,703 um2,
+wire length 3.94 m, power 55.8 mW (``runs/signoff.csv``).
+
+Open: ``electrical``, one capacitance pin. ``wr_data[49]`` of the beamlet 0 row writer drives the channel-mouth
+buffers of its three slots with 355.2 fF at slow and 320 fF at typical (at most 300 fF). Its routed wire is 339 fF;
+the ECO's repair had re-estimated the net from the placement (144 fF) after resizing one of its loads and saw no
+miss. The stage now lists the drivers over a limit on the routed wires before its repair and splits those that
+still drive far loads afterwards (21 drivers on the routed wires, 17 of them split).
+
+The own layout checks on this database: utilization over the L 52.85%; all 14 SRAM clock pins lead the mean
+``clk`` register by 0.583 to 0.756 ns at slow (``CLOCKS PASS``); the ``clk`` registers' arrivals spread over
+0.843 ns at slow (2.045 to 2.889 ns), the port registers' over 0.151 ns (inputs) and 0.068 ns (outputs).
