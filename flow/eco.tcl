@@ -55,6 +55,27 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Setup is repaired in the functional case and hold with the test controls free, so that shift paths are covered.
+# Drivers over a slew or capacitance limit on the routed wires. The repair below re-estimates every net that it
+# touches from the placement, which can hide a detour: wr_data[49] of the row writer read 339 fF of routed wire
+# and 144 fF estimated once a load had been resized, and sign-off then found 355 fF against 300.
+proc limit_drivers {} {
+  set drivers [dict create]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [$driver getName /] $driver
+    }
+  }
+  return $drivers
+}
+set routed_drivers [dict keys [limit_drivers]]
+utl::info FLW 615 "[llength $routed_drivers] drivers over the slew or capacitance limit on the routed wires."
 repair_design -slew_margin 40 -cap_margin 20
 
 # A weak gate that drives a detoured wire, such as the arbiter's grant into the mouth of a channel (180 fF and 2.7 ns
@@ -106,23 +127,28 @@ proc split_loads {driver} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set split 0
-set drivers [dict create]
-utl::redirectStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set text [utl::redirectStringEnd]
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} continue
-  set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set drivers [$driver getName /] $driver
+set drivers [limit_drivers]
+# A driver that was over a limit on the routed wires, and still drives far loads itself, is split as well.
+set routed_split 0
+foreach name $routed_drivers {
+  if {[dict exists $drivers $name]} continue
+  set driver [$block findITerm $name]
+  if {$driver eq "NULL" || [$driver getNet] eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] x0 y0
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > 80 * $dbu} {
+      dict set drivers $name $driver
+      incr routed_split
+      break
+    }
   }
 }
 dict for {name driver} $drivers {
   split_loads $driver
 }
-utl::info FLW 608 "[dict size $drivers] drivers over the slew or capacitance limit after repair, $split buffers added."
+utl::info FLW 608 "[expr {[dict size $drivers] - $routed_split}] drivers over the slew or capacitance limit after repair and $routed_split more on the routed wires, $split buffers added."
 
 # SRAM CLOCK LEADS
 # The plan has each SRAM clock pin lead the mean clk register by 0.5 to 0.8 ns at the slow corner. On the routed
