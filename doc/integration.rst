@@ -114,7 +114,9 @@ Sign-off's power and drop checks were run on the routed pass on the timed RTL, o
      - 37.4 mV (3.12%)
      - 37.4 mV (3.12%)
 
-VDD is well inside the block's share. VSS misses it on one rail. The VSS rail at y = 453.6 um runs along the south edge of beamlet 1's slot 2 SRAMs, half under them, so it gets no via stack to TopMetal1 over the east half and is fed only from the lower elbow, 1.6 mm away. The rail at y = 234.36 um under the slot 1 SRAMs has the same gap but carries little current. Elsewhere VSS stays below 2.5 mV. Both rails lay on rows that ran up to the SRAMs' back edges. The macros now keep one row clear there, so those rails are gone, but the drop has not been measured again.
+VDD is well inside the block's share. VSS misses it on one rail. The VSS rail at y = 453.6 um runs along the south edge of beamlet 1's slot 2 SRAMs, half under them, so it gets no via stack to TopMetal1 over the east half and is fed only from the lower elbow, 1.6 mm away. The rail at y = 234.36 um under the slot 1 SRAMs has the same gap but carries little current. Elsewhere VSS stays below 2.5 mV. Both rails lay on rows that ran up to the SRAMs' back edges. The macros now keep one row clear there, so those rails are gone.
+
+On the 53% outline, in the whole sign-off runs at 352 feed points on each rail (*Whole sign-off runs on the 53% outline* in the run records), the drop is 1.74 mV (0.14%) on VDD and 1.49 mV (0.12%) on VSS in the first run, and 1.75 mV (0.15%) and 1.42 mV (0.12%) in the second. The block draws 55.8 mW at the typical corner there. The pitch of 302.4 um was not run on this outline.
 
 Test
 ----

@@ -176,3 +176,13 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - 0.974 mm2, 52.85%
      - *Whole sign-off runs on the 53% outline*
+   * - third whole sign-off run: SIGNOFF PASS at 138 MHz
+     - 7b8139c
+     - sign-off
+     - +0.126 (func, slow)
+     - 0
+     - +0.045 at fast, +0.168 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.974 mm2, 52.86%
+     - *Whole sign-off runs on the 53% outline*

@@ -112,7 +112,7 @@ Three runs of the stage, each from the same routed database (``route.odb`` of 2d
      - +0.116
      - +0.101 ns, +0.046 ns
      - second whole run, below
-   * - split also for drivers over a limit on the routed wires (this commit's successor)
+   * - split also for drivers over a limit on the routed wires (7b8139c)
      - +0.116
      - +0.125 ns, +0.053 ns
      - third whole run
@@ -163,3 +163,57 @@ still drive far loads afterwards (21 drivers on the routed wires, 17 of them spl
 The own layout checks on this database: utilization over the L 52.85%; all 14 SRAM clock pins lead the mean
 ``clk`` register by 0.583 to 0.756 ns at slow (``CLOCKS PASS``); the ``clk`` registers' arrivals spread over
 0.843 ns at slow (2.045 to 2.889 ns), the port registers' over 0.151 ns (inputs) and 0.068 ns (outputs).
+
+Third whole run (flow of 7b8139c)
+---------------------------------
+
+The ECO stage of 7b8139c found 21 drivers over a slew or capacitance limit on the routed wires; after its repair 2
+were still over on the estimates, and 17 of the others still drove far loads themselves, so 19 drivers got 45
+split buffers. With 4 SRAM clock buffers, 15 useful-skew buffers and 83 hold buffers the repair changed 235 cells,
+and 520 nets got new global routes. Detailed routing: 0 markers, 0 antenna violations; the stage took 1,920 s.
+The sign-off run took 48 minutes, 2,323 s of them in drc.
+
+::
+
+    PASS  electrical   19 of 19 items passed, 105 s
+    PASS  slack        42 of 42 items passed, 114 s
+    PASS  drc          3 of 3 items passed, 2323 s
+            note: density was not checked
+    SIGNOFF PASS forssa_cce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - func, slow
+     - +0.126
+     - +0.168
+   * - func, typical
+     - +2.138
+     - +0.113
+   * - func, fast
+     - +2.620
+     - +0.045
+   * - shift, slow
+     - +18.643
+     - +0.169
+   * - shift, typical
+     - +19.335
+     - +0.113
+   * - shift, fast
+     - +19.512
+     - +0.045
+
+TNS is 0 in every mode and at every corner; 17,886 setup and 17,783 hold checks in func, 18,570 and 17,783 in shift.
+IR drop 0.14% on VDD and 0.12% on VSS; power 55.8 mW at typical; cell area 974,322 um2; wire length 3.94 m.
+The kit's density rules were not run (the block has no metal fill of its own). ``signoff/pending`` is empty.
+
+The own layout checks on this database (``make layout-checks``): utilization over the L 52.86% (974,322 um2 in
+50,890 cells and 1,219,145 um2 in 14 SRAMs over 4,149,351 um2); every SRAM clock pin leads the mean ``clk``
+register by 0.582 to 0.746 ns at slow (``CLOCKS PASS``); ``clk`` register arrivals 2.046 to 2.880 ns at slow
+(0.834 ns spread), port input registers 0.142 ns and port output registers 0.067 ns apart. Both bad cases fail as
+they must. The layout picture is ``runs/final.png`` (``make image``: Metal2 blue, Metal3 green, Metal4 yellow,
+Metal5 orange, TopMetal1 violet, TopMetal2 black; the SRAMs' own metal shows too).
+

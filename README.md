@@ -2,36 +2,41 @@
 
 Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in IHP SG13G2. It serves two beamlets of 8-bit voltage-contrast pixels at one pixel per clock each, keeps three 4,096-pixel rows per beamlet in twelve 256x64 SRAMs, and compares every pixel with bilinear resamples of the same pattern one pitch before and after it, corrected by a beam-distortion map held in two 64x64 SRAMs. Per pixel it outputs a signed difference and a shot-noise flag, 16 cycles after the end of the input row. The block is one flat level, `forssa_cce`, in an L-shaped outline. It is to be signed off at 138 MHz and then brought to 143 MHz by timing ECO on the routed database.
 
+![Routed forssa_cce: Metal2 to TopMetal2 of the final GDS](runs/final.png)
+
 ![Placed forssa_cce](runs/placed.png)
 
 ## Targets and results
 
-Figures come from the runs named; the design is **not signed off**. The whole sign-off run (`make signoff`) has not been made yet. The RTL is frozen (see below).
+Figures come from the runs named. The last whole sign-off run (`signoff run signoff/forssa_cce.toml`, both modes, slow, typical and fast corners, on the flow of commit 7b8139c) is recorded in `runs/signoff.csv` and `runs/whole_signoff.rst`: `SIGNOFF PASS forssa_cce: 29 passed` at 138 MHz (run of 2026-12-24, 2,323 s of it in the kit's DRC). The RTL is frozen (see below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty) | 138 MHz (7.25 ns) | placed WNS +0.045 ns (ideal clocks), +0.089 ns after the tree, -0.427 ns at global route | placement on the 53% outline |
-| ECO clock | 143 MHz (7.0 ns) | placed WNS -0.205 ns | placement on the 53% outline |
-| setup and hold after routing, extracted | no violation | func: setup -0.115 ns (TNS -0.38 ns, 7 endpoints) at slow, hold +0.112 ns at slow and +0.008 ns at fast; shift: setup +18.578 ns, hold +0.008 ns (the flow's final timing after the ECO stage; -0.170 ns and -0.005 ns before it) | routed pass on the 53% outline, commit 2de2590 |
+| core clock, slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty) | 138 MHz (7.25 ns) | setup WNS +0.126 ns at slow, +2.138 ns at typical, +2.620 ns at fast; no failing endpoint | whole sign-off run, flow of 7b8139c |
+| hold | no violation | func: +0.168 ns at slow, +0.113 ns at typical, +0.045 ns at fast; shift: +0.169, +0.113, +0.045 ns | whole sign-off run, flow of 7b8139c |
+| scan shift (25 MHz) | no violation | setup +18.643 ns at slow | whole sign-off run, flow of 7b8139c |
+| ECO clock | 143 MHz (7.0 ns) | placed WNS -0.205 ns; not yet run on the routed database | placement on the 53% outline |
+| slew, capacitance, fanout | Liberty limits | no pin over at any corner or mode | whole sign-off run, flow of 7b8139c |
 | throughput | 1000 pixels per 1000 cycles per beamlet | 1000 | bench `workload`, commit d3e79eb |
 | row latency | at most 17 cycles, fixed | 16 on every row | bench `workload` |
-| size | about 31,000 cells, 14 SRAMs | 39,611 cells without synthesis buffers (1,703 shared ties included), 8,203 flops, 14 SRAMs, at `REF_PERIODS` = 2 | `make synth`, commit d3e79eb |
-| utilization | 53% over the L, fixed at RTL freeze | outline sized for 53% from the routed pass; 50.2% placed, before the tree | placement on the 53% outline |
-| outline | 2:1, northeast quarter notched | die 3386.88 x 1693.44 um (5,735,478 um2), notch from (1693.44, 846.72) | floorplan |
-| pin edges, macro orientations, chains, layers | as specified | all met; 8 core chains and 1 ring chain | `make flow-ci`, placement on the 53% outline |
-| global-route overflow | none | 0 on every layer and at every channel mouth | placement on the 53% outline |
-| static IR drop | within 3% per rail | VSS 3.12% on the earlier outline (rails half under SRAMs), VDD 0.14% | `signoff --only power,ir` on a copy of the first routed pass |
-| routing, antennas | clean | 0 router markers, 0 antenna violations, 0 overflow | routed pass on the 53% outline |
-| DRC, LVS (kit decks) | clean | LVS passes; DRC failed 9 rules at abutting SRAMs and SRAM edges, now spaced, not run again | `signoff --only decks`, commit c2bf5df |
+| size | about 31,000 cells, 14 SRAMs | 39,611 cells without synthesis buffers (1,703 shared ties included), 8,203 flops, 14 SRAMs, at `REF_PERIODS` = 2; 50,890 cells in the final database with scan, tree, repair and diodes, fill left out | `make synth`, commit d3e79eb; flow of 7b8139c |
+| utilization | 53% over the L, fixed at RTL freeze | 52.86% over the L on the final database (974,322 um2 of cells, 1,219,145 um2 of SRAMs, 4,149,351 um2 of L) | `make layout-checks`, flow of 7b8139c |
+| outline | 2:1, northeast quarter notched | die 3386.88 x 1693.44 um (5,735,478 um2, limit 5,735,480), notch from (1693.44, 846.72) | floorplan; sign-off goal `die_area_um2` |
+| SRAM clock lead | 0.5 to 0.8 ns before the registers at slow | 0.582 to 0.746 ns on the extracted wires, all 14 | `make layout-checks`, flow of 7b8139c |
+| global-route overflow | none | 0 on every layer | routing stage and ECO stage |
+| routing, antennas | clean | 0 router markers, 0 antenna violations | ECO stage, flow of 7b8139c |
+| static IR drop | within 3% per rail | VDD 0.14%, VSS 0.12% at 352 feed points per rail | whole sign-off run, flow of 7b8139c |
+| DRC, LVS (kit decks) | clean | DRC passes, 0 markers (SRAMs as the kit's black boxes); LVS passes (SRAMs as black boxes); the kit's density rules were not run, since the block has no metal fill of its own | whole sign-off run, flow of 7b8139c |
 | function checks | bench, coverage 90%, mutants (85% and 70%) | bench 16 of 16; lines 99.6%, branches 99.1%; mutants 29 of 30 and 18 of 20 | `make function` |
-| crossings | every crossing listed | 10 of 10 items, 104 crossings | `signoff --only crossings` on a copy of the first routed pass |
-| constraints | sign-off's sdc, constrained, exceptions | pass | `signoff --early` on the placement on the 53% outline |
+| crossings | every crossing listed | 10 of 10 items | whole sign-off run |
+| power | reported | 55.8 mW at typical in the functional workload | whole sign-off run |
 
 ## Status
 
-- Closed: specification, interface and review table; RTL of the whole slice at full size; reference model and self-checking bench (twelve runs, all passing) with 99.6% line and 99.1% branch coverage; constraints for `func` and `shift`; crossing entries; power sources where the chip's TopMetal2 crosses the block's TopMetal1 (*Forssa-CCE integration notes*, section *Power*); ORFS synthesis and the own stages from floorplan to GDS; the four-state reset, scan shift, utilization and clock-arrival checks.
+- Closed: specification, interface and review table; RTL of the whole slice at full size; reference model and self-checking bench (twelve runs, all passing) with 99.6% line and 99.1% branch coverage; constraints for `func` and `shift`; crossing entries; power sources where the chip's TopMetal2 crosses the block's TopMetal1 (*Forssa-CCE integration notes*, section *Power*); ORFS synthesis and the own stages from floorplan to GDS, with a timing ECO stage on the routed database; the four-state reset, scan shift, utilization and clock-arrival checks, each seen to fail on its bad case.
 - RTL freeze: the RTL is frozen at commit d3e79eb. The outline follows from it (*Forssa-CCE specification*, section *Outline*), and a later RTL change needs a reason from a report, a review finding or a failing test.
-- Open: the timing ECO stage (`flow/eco.tcl`) meets hold but leaves setup at -0.115 ns, since its second full routing moves the detours; the whole sign-off run in both modes and `runs/signoff.csv`; the kit's DRC on the spaced macros; the SRAM clock leads on extracted wires; then the 143 MHz ECO. The misses stand in `signoff/pending` and those of the own layout checks in `scripts/pending`, each with its figure, and `runs/outline_and_eco.rst` has the runs. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
+- Open: the ECO to 143 MHz on the routed database. `signoff/pending` is empty, since nothing fails at 138 MHz. The own layout checks pass on the final database. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
+- Not checked: the kit's density rules (no metal fill in the block); the ECO stage's detailed routing is a full routing on kept global routes, since OpenROAD's incremental detailed routing broke this database (`runs/outline_and_eco.rst`); the kit's stricter antenna deck for hardened-block edges was not run on the GDS, since the block is not a partition of a top here.
 
 ## Layout of the repository
 
@@ -54,4 +59,4 @@ The flow needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `re
 
 `bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input case, and the four-state reset and scan shift checks with theirs. It ends with a line `N passed, M failed`.
 
-Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks`, `make signoff` (every stage to GDS, the own checks and the whole sign-off, hours; `RECORD=1` records `runs/signoff.csv`), `make help`.
+Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks`, `make image` (picture of the final GDS), `make signoff` (every stage to GDS, the own checks and the whole sign-off, about three hours on 6 threads; `RECORD=1` records `runs/signoff.csv`), `make help`.
