@@ -217,3 +217,13 @@ register by 0.582 to 0.746 ns at slow (``CLOCKS PASS``); ``clk`` register arriva
 they must. The layout picture is ``runs/final.png`` (``make image``: Metal2 blue, Metal3 green, Metal4 yellow,
 Metal5 orange, TopMetal1 violet, TopMetal2 black; the SRAMs' own metal shows too).
 
+
+Stricter antenna reading of the final GDS
+-----------------------------------------
+
+The kit's antenna deck passes a gate whose driver is joined only by a higher metal. A copy of it that counts no
+driver (made at run time from the kit's deck, not kept here) was run in KLayout on the final GDS of 7b8139c
+(706 s). It flags three gates, all inside SRAMs and away from their pin edges: in the beamlet 0 map SRAM at
+(224.26, 186.73) um, cumulative ratio 209.7; in beamlet 1 bank s0_even at (2157.53, 89.79) um, 258.2; in beamlet 1
+bank s1_odd at (2878.26, 345.27) um, 201.9; the limit is 200. The SRAMs are the kit's and the kit's deck and
+sign-off pass them; whether the block's own wires reach these gates was not traced. Listed as a weakness, not fixed.

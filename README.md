@@ -36,7 +36,7 @@ Figures come from the runs named. The last whole sign-off run (`signoff run sign
 - Closed: specification, interface and review table; RTL of the whole slice at full size; reference model and self-checking bench (twelve runs, all passing) with 99.6% line and 99.1% branch coverage; constraints for `func` and `shift`; crossing entries; power sources where the chip's TopMetal2 crosses the block's TopMetal1 (*Forssa-CCE integration notes*, section *Power*); ORFS synthesis and the own stages from floorplan to GDS, with a timing ECO stage on the routed database; the four-state reset, scan shift, utilization and clock-arrival checks, each seen to fail on its bad case.
 - RTL freeze: the RTL is frozen at commit d3e79eb. The outline follows from it (*Forssa-CCE specification*, section *Outline*), and a later RTL change needs a reason from a report, a review finding or a failing test.
 - Open: the ECO to 143 MHz on the routed database. `signoff/pending` is empty, since nothing fails at 138 MHz. The own layout checks pass on the final database. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
-- Not checked: the kit's density rules (no metal fill in the block); the ECO stage's detailed routing is a full routing on kept global routes, since OpenROAD's incremental detailed routing broke this database (`runs/outline_and_eco.rst`); the kit's stricter antenna deck for hardened-block edges was not run on the GDS, since the block is not a partition of a top here.
+- Not checked: the kit's density rules (no metal fill in the block); the ECO stage's detailed routing is a full routing on kept global routes, since OpenROAD's incremental detailed routing broke this database (`runs/outline_and_eco.rst`). A stricter antenna reading of the final GDS (the kit's deck counting no driver) flags three gates inside the kit's SRAMs at ratios of 201.9 to 258.2 against 200; the kit's deck passes them, and they were not traced further (`runs/whole_signoff.rst`).
 
 ## Layout of the repository
 
