@@ -227,3 +227,19 @@ driver (made at run time from the kit's deck, not kept here) was run in KLayout 
 (224.26, 186.73) um, cumulative ratio 209.7; in beamlet 1 bank s0_even at (2157.53, 89.79) um, 258.2; in beamlet 1
 bank s1_odd at (2878.26, 345.27) um, 201.9; the limit is 200. The SRAMs are the kit's and the kit's deck and
 sign-off pass them; whether the block's own wires reach these gates was not traced. Listed as a weakness, not fixed.
+
+Trial: one ECO round at 7.0 ns
+------------------------------
+
+A trial only; nothing of it is kept. The ECO stage of 7b8139c was run once more with ``CLK_PERIOD=7.0`` (the
+functional SDC's period), taking the signed-off routed database (``eco.odb`` of the third run) as its input, and
+timed by ``flow/timing.tcl`` at 7.0 ns after the finishing stage. Sign-off was not run on it.
+
+- On the signed-off wires at 7.0 ns: setup -0.125 ns, TNS -0.48 ns at slow; hold +0.163 ns slow, +0.053 ns fast.
+- The repair: no driver over a limit, 17 useful-skew buffers, 30 cells new or resized, 69 nets routed again; its own
+  figure +0.106 ns.
+- After detailed routing (0 markers, 0 antenna violations) and extraction: setup -0.093 ns, TNS -0.27 ns on 4
+  endpoints at slow; hold +0.154 ns slow, +0.044 ns fast.
+
+The stage's repair still loses about 0.2 ns to the new detailed routes of the nets that it touches, which it sees
+as placement estimates. That is what the 143 MHz ECO has to close.
