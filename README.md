@@ -15,7 +15,7 @@ Figures come from the runs named. The last whole sign-off run (`signoff run sign
 | core clock, slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty) | 138 MHz (7.25 ns) | setup WNS +0.126 ns at slow, +2.138 ns at typical, +2.620 ns at fast; no failing endpoint | whole sign-off run, flow of 7b8139c |
 | hold | no violation | func: +0.168 ns at slow, +0.113 ns at typical, +0.045 ns at fast; shift: +0.169, +0.113, +0.045 ns | whole sign-off run, flow of 7b8139c |
 | scan shift (25 MHz) | no violation | setup +18.643 ns at slow | whole sign-off run, flow of 7b8139c |
-| ECO clock | 143 MHz (7.0 ns) | placed WNS -0.205 ns; not yet run on the routed database | placement on the 53% outline |
+| ECO clock | 143 MHz (7.0 ns) | signed-off wires read setup -0.125 ns at 7.0 ns; one trial ECO round gave -0.093 ns (TNS -0.27 ns, 4 endpoints), hold +0.044 ns; flow's timing, not signed off | trial ECO round at 7.0 ns (`runs/whole_signoff.rst`) |
 | slew, capacitance, fanout | Liberty limits | no pin over at any corner or mode | whole sign-off run, flow of 7b8139c |
 | throughput | 1000 pixels per 1000 cycles per beamlet | 1000 | bench `workload`, commit d3e79eb |
 | row latency | at most 17 cycles, fixed | 16 on every row | bench `workload` |
