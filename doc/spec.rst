@@ -294,7 +294,7 @@ The RTL was frozen at commit d3e79eb, and the outline was fixed then from the fi
    * - L core area
      - 4,149,351 um2
 
-The die's bounding box of 5,735,478 um2 is the limit on the die area from here on. A later RTL change that needs more needs a reason from a report, a review finding or a failing test.
+The die's bounding box of 5,735,478 um2 is the limit on the die area from here on. The floorplan script holds these figures as constants and no longer derives them. It still computes the L that the synthesized netlist needs at 53% with 43% growth, and stops when that exceeds 4,149,351 um2, so the die never follows the cell area. A later RTL change that needs more needs a reason from a report, a review finding or a failing test.
 
 Macros
 ~~~~~~

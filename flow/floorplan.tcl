@@ -25,7 +25,18 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
 
-# CORE SIZE
+# OUTLINE
+# The outline was frozen at RTL freeze: the 2:1 L sized in the specification (Floorplan) from the first routed pass,
+# with a = 1663.20 um. A netlist that no longer fits it stops here, so the die never moves with the cell area.
+set core_x0 30.24
+set core_y0 15.12
+set core_x1 3356.64
+set core_y1 1678.32
+set die_x1 3386.88
+set die_y1 1693.44
+set notch_x 1693.44
+set notch_y 846.72
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -37,26 +48,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set a [expr {$core_y1 - $core_y0}]
+set l_core [expr {1.5 * $a * $a}]
 set l_area [expr {((1.0 + $tree_and_repair) * $cell_area + $macro_area) / $utilization}]
-set a_exact [expr {sqrt($l_area / 1.5)}]
-
-# a is a whole number of four-row steps, so the notch starts on a row edge and 2a is a whole number of sites.
-set row_height 3.78
-set site_width 0.48
-set step [expr {4 * $row_height}]
-set a [expr {ceil($a_exact / $step) * $step}]
-
-# Margins are whole rows and whole sites, and the x margin is twice the y margin to keep the die at 2:1.
-set margin_y [expr {4 * $row_height}]
-set margin_x [expr {2 * $margin_y}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + 2 * $a}]
-set core_y1 [expr {$core_y0 + $a}]
-set die_x1 [expr {$core_x1 + $margin_x}]
-set die_y1 [expr {$core_y1 + $margin_y}]
-set notch_x [expr {$core_x0 + round($a / $site_width) * $site_width}]
-set notch_y [expr {$core_y0 + $a / 2}]
+if {$l_area > $l_core} {
+  error [format "netlist needs %.0f um2 of L core at %.0f%%, the frozen outline has %.0f um2" \
+    $l_area [expr {100 * $utilization}] $l_core]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_x1 $die_y1] \
@@ -98,16 +96,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# DERIVATION
-set l_core [expr {1.5 * $a * $a}]
+# REPORT
 set report [open $::env(FLOW_BUILD)/reports/floorplan.txt w]
 puts $report [format "standard cells         %12.0f um2 (shared ties, without synthesis buffers)" $cell_area]
 puts $report [format "tree and repair        %12.0f um2 (%.0f%% of the cells)" [expr {$tree_and_repair * $cell_area}] [expr {100 * $tree_and_repair}]]
 puts $report [format "macros                 %12.0f um2" $macro_area]
-puts $report [format "L core at %.0f%%         %12.0f um2" [expr {100 * $utilization}] $l_area]
-puts $report [format "a from 1.5 a2          %12.2f um" $a_exact]
-puts $report [format "a in four-row steps    %12.2f um" $a]
-puts $report [format "core                   %.2f x %.2f um at (%.2f, %.2f)" [expr {2 * $a}] $a $core_x0 $core_y0]
+puts $report [format "L core needed at %.0f%%  %12.0f um2" [expr {100 * $utilization}] $l_area]
+puts $report [format "core                   %.2f x %.2f um at (%.2f, %.2f)" [expr {$core_x1 - $core_x0}] $a $core_x0 $core_y0]
 puts $report [format "die                    %.2f x %.2f um" $die_x1 $die_y1]
 puts $report [format "notch                  x from %.2f, y from %.2f um" $notch_x $notch_y]
 puts $report [format "L core area            %12.0f um2" $l_core]

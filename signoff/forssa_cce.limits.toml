@@ -62,3 +62,9 @@ min = 1000
 [[goal]]
 figure = "bench_row_latency_cycles"
 max = 17
+
+# OUTLINE
+# Fixed at RTL freeze: the 2:1 L at 53% utilization, as a bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 5735480

@@ -39,12 +39,6 @@ name = "dif*"
 modes = ["shift"]
 output_pct = [0, 50]
 
-# OUTLINE
-# The outline fixed at RTL freeze: 53% utilization over the L on the first routed pass.
-[[goal]]
-figure = "die_area_um2"
-max = 5735480
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
