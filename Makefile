@@ -8,6 +8,7 @@ SIGNOFF_BUILD := build/signoff
 include flow/flow.mk
 include tb/bench.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 # CASES
 # The committed cases must equal what the model makes of them now.
