@@ -3,38 +3,143 @@ Forssa-CCE integration notes
 
 These notes are for the chip team that places twelve ``forssa_cce`` slices. The function and the port timing are in *Forssa-CCE specification* and *Forssa-CCE interface*.
 
+The block ships in two revisions. The base runs ``clk`` at 138 MHz (7.25 ns). The ECO revision, ``forssa_cce_eco``, runs it at 143 MHz (7.0 ns) and is the base's routed database changed by timing ECO rounds that only resize cells and add buffers. Macros, pins, ports, outline, power grid and the whole clock tree (cells, places and clock wires) are frozen in those rounds. Pins, supply pins, scan chains and clock insertion are therefore the same in both revisions, and only the period, the port budgets in ns and the timing views differ. Both revisions keep the cell name ``forssa_cce``, so the chip uses the views of one revision at a time.
+
+Every measured figure below comes from the base's final database (``build/flow/final.odb`` with ``final_slow.spef`` and ``final_fast.spef``), built by the flow of commit 7b8139c. This is the database of the last whole sign-off run (*Whole sign-off runs on the 53% outline*, section *Third whole run*, in the run records), which passed at 138 MHz. The ECO revision had not been signed off when these notes were written, and nothing here was measured on an ECO database.
+
 Outline and placement
 ---------------------
 
-The block is an L: a 2:1 rectangle of 3386.88 x 1693.44 um with its northeast quarter (x above 1693.44 um, y above 846.72 um) notched out for the detector front end. The notch is blocked on every layer of the block, so the front end may use all layers there.
+The block is an L: a 2:1 rectangle of 3386.88 x 1693.44 um with its northeast quarter (x above 1693.44 um, y above 846.72 um) notched out for the detector front end. The block places no cell, wire or pin in the notch, but the cells along the notch's west edge carry their NWell and pSD 0.24 um into it (to x = 1693.68 um in the final GDS), so the front end must keep its well spacing from that line. The GDS boundary is the whole rectangle.
 
 Pins
 ----
+
+Signal pins are 0.3 um wide and 1.2 um deep, placed inside the outline against their edge. Positions are pin centres, listed from the first port to the last.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
-   * - notch west edge
-     - ``pix0_*``, and ``clk`` and ``rst_n`` at the inner corner
-   * - notch south edge
-     - ``pix1_*``
-   * - west edge
-     - ``dif0_*``, ``dif1_*`` (toward the defect clusterer)
-   * - south edge
-     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - layer
+     - ports, in order
+     - pins
+     - position (um)
+     - pitch (um)
+   * - notch west edge (x = 1693.44)
+     - Metal3
+     - ``clk``, ``rst_n``, ``pix0_tdata[0]`` to ``[7]``, ``pix0_tlast``, ``pix0_tuser``, ``pix0_tvalid``
+     - 13
+     - y 856.80 to 907.20
+     - 4.20
+   * - notch south edge (y = 846.72)
+     - Metal4
+     - ``pix1_tdata[0]`` to ``[7]``, ``pix1_tlast``, ``pix1_tuser``, ``pix1_tvalid``
+     - 11
+     - x 1703.52 to 1751.52
+     - 4.80
+   * - west edge (x = 0)
+     - Metal3
+     - ``dif0_tdata[0]`` to ``[15]``, ``dif0_tuser[0]``, ``dif0_tuser[1]``, ``dif0_tlast``, ``dif0_tvalid``, then ``dif1_*`` in the same order
+     - 40
+     - y 250.74 to 349.02
+     - 2.52
+   * - south edge (y = 0)
+     - Metal4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``
+     - 40
+     - x 864.96 to 1707.36
+     - 21.60
 
-Clocks and budgets
-------------------
+The table was read from the final database by ``scripts/report_ports.tcl`` (see *Clock insertion* for the command), which lists every pin with its edge, layer and position.
 
-``clk`` runs at 138 MHz in the base revision and 143 MHz after the ECO, ``ring_clk`` at 25 MHz, asynchronous to ``clk``. In scan shift both run at 25 MHz. The port budgets count from the mean clock arrival at the block's registers: pixel inputs may arrive up to 40% of the period after the clock, the differences leave within 50%, and the ring ports have 16 ns in and out. Each input is expected to be driven like ``sg13g2_buf_4`` and each output sees about 20 fF.
+Clocks and resets
+-----------------
 
-The two clocks need no phase relation at the chip. Every crossing between them inside the block is a four-phase handshake with two-flop synchronizers and held data, and the two resets enter through their own synchronizers.
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` and ``ring_rst_n`` are asynchronous to the clocks and synchronized inside. Their minimum lengths are 4 ``clk`` cycles and 2 ``ring_clk`` cycles.
+   * - clock
+     - base
+     - ECO revision
+     - scan shift
+   * - ``clk``
+     - 138 MHz (7.25 ns)
+     - 143 MHz (7.0 ns)
+     - 25 MHz (40 ns)
+   * - ``ring_clk``
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
 
-The chip's clock tree sees one sink per clock port. Its balancing needs the insertion delay inside the block, which the table gives at the registers on each clock's port paths (``pix*`` inputs and ``dif*`` outputs for ``clk``, ``ring_in_*`` and ``ring_out_*`` for ``ring_clk``). The figures are the latest arrivals from the port with the extracted parasitics of the routed pass on the timed RTL, and will move with the final database.
+The two clocks are asynchronous and need no phase relation at the chip. Every crossing between them inside the block is a four-phase handshake with two-flop synchronizers and held data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - at 7.25 ns
+     - at 7.0 ns
+     - inside the block
+   * - ``rst_n`` (active low)
+     - 4 ``clk`` cycles
+     - 29.0 ns
+     - 28.0 ns
+     - two-flop synchronizer, then a synchronous reset of the core
+   * - ``ring_rst_n`` (active low)
+     - 2 ``ring_clk`` cycles
+     - 80 ns
+     - 80 ns
+     - asynchronous assertion, release through a two-flop synchronizer
+
+Both resets may change at any time relative to the clocks. In functional operation ``scan_en`` and ``test_mode`` must be held low. With ``test_mode`` high both synchronizers are bypassed and the reset ports reach every flop directly, so the tester must hold them high through shift.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers, not from the clock pin. The constraints take the register nearest that mean at every corner as the reference pin of each port delay, and the resolved SDC of each revision names it. The budgets keep their percentages in the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - base (7.25 ns)
+     - ECO revision (7.0 ns)
+   * - ``pix*`` in
+     - input delay, 40% of the period
+     - 2.90 ns
+     - 2.80 ns
+   * - ``dif*`` out
+     - output delay, 50% of the period
+     - 3.625 ns
+     - 3.50 ns
+   * - ``ring_in_*``, ``scan_in[8]`` in
+     - input delay
+     - 16 ns
+     - 16 ns
+   * - ``ring_out_*``, ``scan_out[8]`` out
+     - output delay
+     - 16 ns
+     - 16 ns
+   * - ``scan_in[7:0]``, ``scan_en``, ``test_mode`` in
+     - as the pixel inputs
+     - 2.90 ns
+     - 2.80 ns
+   * - ``scan_out[7:0]`` out
+     - as the difference outputs
+     - 3.625 ns
+     - 3.50 ns
+
+The minimum delay is 0 on every port, so input data may change at the clock edge at the block's registers. In scan shift every scan port has 16 ns of the 40-ns period. Each input is timed as driven by ``sg13g2_buf_4`` and each output with a load of 20 fF. The outputs are driven by ``sg13g2_buf_1`` at the pin, so a chip wire much above 20 fF needs a buffer on the chip side.
+
+Clock insertion
+---------------
+
+The chip's clock tree sees one sink per clock port. Their input capacitance in the base's Liberty views is 43 fF (``clk``) and 81 fF (``ring_clk``) at slow, and 46 fF and 69 fF at fast. To balance the block's registers against its own, the chip can give each sink the mean insertion delay below as an offset.
+
+Each figure is the clock latency from the port to a register's clock pin, taken midway between the early and the late arrival with 5% OCV. This is the latency that the constraints use to place the port budgets. The ``clk`` input registers are those on the ``pix*`` paths, the output registers those on the ``dif*`` paths, and likewise for ``ring_clk`` with ``ring_in_*`` and ``ring_out_*``. SRAM clock pins and clock gates are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -47,78 +152,180 @@ The chip's clock tree sees one sink per clock port. Its balancing needs the inse
      - fast, spread (ns)
    * - ``clk``
      - 22 input registers
-     - 2.47
-     - 0.49
-     - 1.02
-     - 0.22
+     - 2.202
+     - 0.135
+     - 0.898
+     - 0.046
    * - ``clk``
      - 28 output registers
-     - 2.38
-     - 0.05
-     - 0.98
-     - 0.01
+     - 2.104
+     - 0.064
+     - 0.872
+     - 0.021
    * - ``clk``
      - all 7,812 registers
-     - 2.51
-     - 0.84
-     - 1.04
-     - 0.38
+     - 2.220
+     - 0.794
+     - 0.921
+     - 0.325
    * - ``ring_clk``
      - 281 input registers
-     - 0.70
-     - 0.03
-     - 0.29
-     - 0.02
+     - 0.745
+     - 0.049
+     - 0.304
+     - 0.021
    * - ``ring_clk``
      - 9 output registers
-     - 0.71
-     - 0.01
-     - 0.30
-     - 0.01
+     - 0.754
+     - 0.027
+     - 0.309
+     - 0.012
+
+The late arrivals alone are about 5% higher. For all ``clk`` registers at slow they run from 2.046 to 2.880 ns (mean 2.331 ns), as the project's clock check (``make layout-checks``) reads them on this database. The table replaces the late arrivals of the routed pass on the timed RTL. On late arrivals the ``clk`` registers now lie 0.16 to 0.18 ns earlier at slow and the ``ring_clk`` registers 0.08 ns later.
+
+The figures were measured in functional mode, one corner per OpenROAD session, because with both corners loaded some register latencies mix the corners. The slow session was:
+
+::
+
+    env REPORT_CORNER=slow REPORT_LIB_FILES="$SLOW_LIB_FILES" REPORT_DB=build/flow/final.odb \
+      REPORT_SPEF=build/flow/final_slow.spef FUNC_SDC=constraints/forssa_cce_func.sdc \
+      REPORT_FILE=build/integration/ports_slow.txt \
+      openroad -no_init -no_splash -threads 4 -exit scripts/report_ports.tcl
+
+``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` are the Liberty lists of the flow's stages (``STAGE_ENV`` in ``flow/flow.mk``). The fast session uses ``final_fast.spef``. The ECO revision keeps the clock cells and wires, so the figures stand for it, but its clock nets were not extracted and timed here. Coupling to rerouted neighbours can move them slightly.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS in pairs 4 um wide and 4 um apart, one pair every 75.6 um across the L. The 21 pairs in the west half run the full core height and the 21 in the east half stop at the notch. TopMetal2 belongs to the chip, and the chip feeds the block where its own TopMetal2 straps cross these pins. Metal5 straps over the SRAMs and the Metal1 rails are internal.
+The block's supply pins are its TopMetal1 straps, VDD and VSS in pairs. Each strap is 4 um wide, and the VDD strap lies 4 um east of its VSS partner. The pairs repeat every 75.6 um, from the VSS strap at x = 41.84 um to the VDD strap at x = 3300.64 um (left edges, read from the final database by ``scripts/report_ports.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - pairs
+     - south end, y (um)
+     - north end, y (um)
+   * - west (x below 1693.44 um)
+     - 22
+     - 14.49 to 22.12
+     - 1675.17 (VDD), 1678.95 (VSS)
+   * - east (below the notch)
+     - 22
+     - 14.49 to 22.12
+     - 843.57 (VDD), 839.79 (VSS)
+
+Metal5 straps over the SRAMs and the Metal1 rails are internal. TopMetal2 belongs to the chip, and the chip feeds the block where its own TopMetal2 straps cross these pins.
 
 The static drop limit of 3% per rail covers the chip and the block together, because their drops add. We keep 1% (12 mV at 1.2 V) for the block, from the crossings to the cell pins, and leave 2% to the chip's grid from its pads to the crossings.
 
 Feed pitch
 ~~~~~~~~~~
 
-The kit's flow platform runs TopMetal2 straps of 2.2 um every 75.6 um. A chip grid that carries twelve slices from the pad ring needs wider straps, and it leaves room on TopMetal2 for the chip's own wiring at a coarser pitch. We therefore assume horizontal pairs of 10-um straps every 151.2 um (40 rows, twice the platform's pitch), with the VDD strap centred half a pitch above the core's south edge and its VSS partner 20 um above it. On the outline fixed at RTL freeze each of the 44 pairs of TopMetal1 straps is crossed 11 times in the west half and 5 times in the east half, which gives 352 feed points on each rail (315 on the earlier, smaller outline, where the figures below were measured).
+The kit's flow platform runs TopMetal2 straps of 2.2 um every 75.6 um. A chip grid that carries twelve slices from the pad ring needs wider straps and room on TopMetal2 for its own wiring. We therefore assume horizontal pairs of 10-um straps every 151.2 um (40 cell rows), with the VDD strap centred at y = 90.72 um, half a pitch above the core's south edge, and its VSS partner 20 um above it. Each TopMetal1 strap is then crossed 11 times in the west half and 5 times in the east half, which gives 352 feed points on each rail. The sign-off configuration lists these points (``make power-sources``, from the grid stage's database), and the drop is judged at them alone.
 
-The pitch sets only the drop along the TopMetal1 straps between two crossings:
-
-- The block draws 55.7 mW at the typical corner in the functional workload, 46 mA at 1.2 V, or 12.3 mA/mm2 over the 3.781 mm2 of the earlier L.
-- A strap collects the current of a band 75.6 um wide, 0.93 uA per um of its length, and has 5.25 mOhm/um (0.021 Ohm per square, 4 um wide).
-- Between two crossings P apart the drop is at most i R P\ :sup:`2`/8, which is 14 uV at 151.2 um and 56 uV at 302.4 um.
-
-The drop is therefore set by the Metal1 rails and the via stacks under each strap, not by the chip's pitch or phase. The chip may feed the block at any pitch up to 302.4 um. The sign-off configuration lists the feed points at 151.2 um (written by ``scripts/power_sources.tcl`` from the grid stage's database, ``make power-sources``), and the drop is judged at those points alone.
+The pitch sets only the drop along the TopMetal1 straps between two crossings. In the last whole sign-off run the block draws 55.8 mW at the typical corner in the functional workload, 46.5 mA at 1.2 V or 11.2 mA/mm\ :sup:`2` over the 4.149 mm\ :sup:`2` of the L. A strap collects the current of a band 75.6 um wide, 0.85 uA per um of its length, and has 5.25 mOhm/um (0.021 Ohm per square, 4 um wide). Between two crossings P apart the drop is at most i R P\ :sup:`2`/8, which is 13 uV at 151.2 um and 51 uV at 302.4 um. The drop is therefore set by the Metal1 rails and the via stacks under each strap, not by the chip's pitch.
 
 Measured drop
 ~~~~~~~~~~~~~
 
-Sign-off's power and drop checks were run on the routed pass on the timed RTL, on the earlier outline, with the channel-mouth nets renamed so that its netlist reads, at the typical corner.
+The static drop was measured by the last whole sign-off run (``signoff run signoff/forssa_cce.toml``) at the typical corner, with ideal supplies at the 352 feed points of each rail and the power of the functional workload.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - feed pitch 151.2 um
-     - feed pitch 302.4 um
+     - worst drop
+     - where
    * - VDD
-     - 1.62 mV (0.14%)
-     - 1.73 mV (0.14%)
+     - 1.72 mV (0.14%)
+     - clock buffer at (1777.88, 321.75) um
    * - VSS
-     - 37.4 mV (3.12%)
-     - 37.4 mV (3.12%)
+     - 1.42 mV (0.12%)
+     - clock buffer at (820.76, 801.66) um
 
-VDD is well inside the block's share. VSS misses it on one rail. The VSS rail at y = 453.6 um runs along the south edge of beamlet 1's slot 2 SRAMs, half under them, so it gets no via stack to TopMetal1 over the east half and is fed only from the lower elbow, 1.6 mm away. The rail at y = 234.36 um under the slot 1 SRAMs has the same gap but carries little current. Elsewhere VSS stays below 2.5 mV. Both rails lay on rows that ran up to the SRAMs' back edges. The macros now keep one row clear there, so those rails are gone.
-
-On the 53% outline, in the whole sign-off runs at 352 feed points on each rail (*Whole sign-off runs on the 53% outline* in the run records), the drop is 1.74 mV (0.14%) on VDD and 1.49 mV (0.12%) on VSS in the first run, and 1.75 mV (0.15%) and 1.42 mV (0.12%) in the second. The block draws 55.8 mW at the typical corner there. The pitch of 302.4 um was not run on this outline.
+Both rails are well inside the block's 1%. The figures are estimates where they concern the SRAMs, which enter as their abstract pins drawing the power of the kit's Liberty, so the drop inside an SRAM is not included. A pitch of 302.4 um was run only on an earlier, smaller outline (VDD 1.73 mV against 1.62 mV at 151.2 um) and not on this database.
 
 Test
 ----
 
-There are 8 scan chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``, 976 or 977 flops each) and one on ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``, 391 flops). ``scan_en`` high shifts and opens every clock gate; ``test_mode`` high bypasses both reset synchronizers so that the reset ports reach every flop.
+Every flop is a scan flop. ``scan_en`` high shifts and opens every clock gate, and shift runs at 25 MHz on both clocks. ``scripts/report_ports.tcl`` follows every chain on the final database from ``scan_in[i]`` through its buffers to ``scan_out[i]``, and fails on a broken chain or a flop outside every chain. All 8,203 scan flops are in exactly one chain, and no chain contains an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 976
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 977
+   * - 8
+     - ``ring_clk``
+     - 391
+
+The base has 617 buffers and delay cells on the chains. The ECO rounds can add more but keep every flop and its order.
+
+Hand-off views
+--------------
+
+Each revision's views are built into their own folder from its final database:
+
+- base: ``make views`` (into ``build/views/base``, 7.25 ns)
+- ECO revision: ``make views VIEW_SOURCE=build/eco/round_N VIEW_PERIOD=7.0 VIEW_OUT=build/views/eco``, with ``N`` the last round
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - how it is made
+   * - layout
+     - ``forssa_cce.gds``
+     - copy of the final GDS
+   * - abstract
+     - ``forssa_cce.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - timing
+     - ``forssa_cce_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model``, one session and one corner per view, with that corner's SPEF
+   * - netlist
+     - ``forssa_cce.v``
+     - ``write_verilog`` without physical-only cells
+   * - physical netlist
+     - ``forssa_cce_physical.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell
+   * - parasitics
+     - ``forssa_cce_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - slow and fast are the flow's, extracted at +12% and -12% RC. Typical is extracted at nominal RC in the view session.
+   * - constraints
+     - ``forssa_cce_func.sdc``, ``forssa_cce_shift.sdc``
+     - the mode's constraints read on the extracted layout at the revision's period and written out resolved
+
+The abstract blocks Metal1 to TopMetal1 over the whole bounding box, notch included, and has the supply pins on TopMetal1. TopMetal2 is left free. The block's own database also blocks TopMetal2 over the notch, and the view session drops that obstruction before writing, because otherwise the abstract would block TopMetal2 over the whole outline. The LEF has no L outline, so a front end placed in the notch overlaps the block for a placer and a router. The chip must accept that overlap or use a copy of the abstract with the obstructions cut to the L.
+
+The Liberty views are written from a copy of the functional constraints without ``set_driving_cell``, because ``write_timing_model`` would otherwise count the driver's delay into every arc. They hold no derates and no clock uncertainty, so the chip applies its own. Their arcs refer to the clock pins and include the block's clock insertion, so clock to output assumes that the top uses propagated clocks. The typical view uses the kit's typical SRAM Liberty. The kit's fast SRAM Liberty is characterized at -55 C, where the standard cells are at -40 C, and is used as it is. No port arc passes through an SRAM, and SRAM timing inside the block is the kit's Liberty.
+
+The physical-only masters are ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``, ``sg13g2_decap_4`` and ``_8``, and ``sg13g2_antennanp``. The base's physical netlist contains 159,150 filler cells and 176 antenna diodes of them, and no decap cell.
+
+``make views-check`` compares each Liberty view with the block's own timing on the extracted layout at the same corner, over 168 arcs (setup and hold at the ``pix*`` inputs, clock to output at the ``dif*`` outputs). On the base every arc agrees within 1.1 ps at slow, typical and fast, against a tolerance of 5 ps. ``make views-check-bad`` shows that the check fails on the slow view put in place of the fast one and on a setup 0.2 ns late. Neither was run on the ECO revision.
+
+What the chip must add
+----------------------
+
+- Metal fill. The block contains filler cells but no metal fill, and the kit's density rules were not run on it. The chip's fill and density check must cover the block. The block's parasitics and timing include no fill.
+- TopMetal2 straps. The block has no TopMetal2 of its own. The chip's straps feed it through TopVia2 where they cross the TopMetal1 supply pins. The drop was measured with crossings every 151.2 um, and a coarser pitch is covered only by the calculation in *Feed pitch*.
+- Antenna care at the edge. Every input port drives one buffer or delay cell (``clk`` two) and no diode. The block's own wire from the pin to that cell is at most 27 um, except ``clk`` (76 um to two ``sg13g2_buf_16``) and ``ring_clk`` (592 um on Metal2 and Metal3 to one ``sg13g2_buf_16``). A long chip wire into an input pin adds to that gate's antenna ratio, so the chip must check its antenna rules with the block's GDS in place and add a diode or a layer jump near the pin where needed. The lengths are the detailed routes of the final database, listed by ``scripts/report_ports.tcl``. The block's antenna check did not see any chip wire.
+- Checks with the SRAMs' layout. The block's DRC and LVS passed with the SRAMs as the kit's black boxes, so only the chip's DRC and LVS will see the SRAMs' inside.
+
+Not measured
+------------
+
+- Nothing was measured on an ECO revision database. Its views, Liberty check, clock insertion and drop were not run.
+- Clock insertion at the typical corner and in scan shift.
+- The Liberty views' arcs at the ring, scan and test ports, which the views check does not compare.
+- Static drop at a feed pitch of 302.4 um on this outline.
+- The kit's density rules, and antennas with the chip's wires.
