@@ -9,6 +9,7 @@ include flow/flow.mk
 include tb/bench.mk
 -include flow/checks.mk
 -include flow/views.mk
+include eco/eco.mk
 
 # CASES
 # The committed cases must equal what the model makes of them now.
@@ -27,23 +28,41 @@ function:
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(SIGNOFF_BUILD)/early
 
-# The whole run: every stage to GDS, the final timing reports, the project's own checks and then sign-off, whose
-# verdict decides. RECORD=1 writes the figures to runs/signoff.csv.
-signoff: final gds image
-	@status=0; $(MAKE) --no-print-directory -k checks layout-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record) || status=1; \
+# The whole run: the base to GDS, the ECO rounds at 7.0 ns, the own checks on both levels' final databases, the
+# hand-off views of both revisions and their Liberty check, then one sign-off run of the base and one of
+# forssa_cce_eco for each round. Sign-off's verdicts decide.
+# RECORD=1 writes the base's and the last round's figures to runs/signoff.csv.
+ECO_CONFIG := signoff/forssa_cce_eco.toml
+
+# The runs go side by side, since most of each is the kit's DRC on one thread.
+signoff: final gds image eco-rounds
+	@status=0; $(MAKE) --no-print-directory -k checks layout-checks eco-checks || status=1; \
+	$(MAKE) --no-print-directory views views-check || status=1; \
+	$(MAKE) --no-print-directory views views-check VIEW_SOURCE=$(ECO_FINAL) VIEW_PERIOD=$(ECO_PERIOD) \
+	  VIEW_OUT=build/views/eco || status=1; \
+	mkdir -p $(SIGNOFF_BUILD); \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record) \
+	  > $(SIGNOFF_BUILD)/forssa_cce.log 2>&1 & pids="$$!"; \
+	for round in $(ECO_ROUNDS); do \
+	  signoff run $(ECO_CONFIG) -D round=$$round --out $(SIGNOFF_BUILD)/forssa_cce_eco_round_$$round \
+	    $(if $(RECORD),$$(test $$round = $(ECO_LAST) && echo --record)) \
+	    > $(SIGNOFF_BUILD)/forssa_cce_eco_round_$$round.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(SIGNOFF_BUILD)/forssa_cce.log $(foreach round,$(ECO_ROUNDS),$(SIGNOFF_BUILD)/forssa_cce_eco_round_$(round).log); do \
+	  echo "$$log: $$(tail -n 1 $$log)"; done; \
 	exit $$status
 
 # POWER SOURCES
 # The chip's TopMetal2 pairs every 151.2 um cross the block's TopMetal1 straps, and each crossing is a source. The
-# table at the end of the sign-off configuration is rewritten from the grid stage's database.
+# table at the end of the configuration that both levels include is rewritten from the grid stage's database.
 .PHONY: power-sources
 power-sources: $(FLOW_BUILD)/pdn.odb
 	env SOURCE_DB=$(FLOW_BUILD)/pdn.odb SOURCE_PITCH=151.2 SOURCE_OUT=$(FLOW_BUILD)/power_sources.toml \
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
 	python3 -c "import sys; text = open(sys.argv[1]).read(); \
 	  open(sys.argv[1], 'w').write(text[:text.index('# POWER SOURCES')] + open(sys.argv[2]).read())" \
-	  $(SIGNOFF_CONFIG) $(FLOW_BUILD)/power_sources.toml
+	  signoff/forssa_cce.common.toml $(FLOW_BUILD)/power_sources.toml
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -63,5 +82,8 @@ help:
 	@echo "make gds           clock tree, routing, timing ECO, fill, extraction and GDS"
 	@echo "make checks        four-state reset and scan shift checks (CI)"
 	@echo "make layout-checks utilization over the L and clock arrivals on the final database"
-	@echo "make signoff        everything to GDS, the own checks and the whole sign-off run (RECORD=1 to record)"
+	@echo "make eco-rounds     the timing ECO rounds at 7.0 ns on the base's final database"
+	@echo "make eco-checks     grid, macros and clock wires against the base, utilization and clock arrivals"
+	@echo "make views          hand-off views of one revision (VIEW_SOURCE, VIEW_PERIOD, VIEW_OUT); views-check"
+	@echo "make signoff        both levels to GDS, the own checks and the whole sign-off runs (RECORD=1 to record)"
 	@echo "make ci             what CI runs"

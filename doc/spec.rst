@@ -359,6 +359,29 @@ All figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns of set
 
 The SRAM clock pins are fed 0.5 to 0.8 ns ahead of the registers. That pays most of the SRAM's input hold (0.85 ns on ``A_ADDR``, 1.05 ns on ``A_DIN``) and gives the read register at the bank time for its short wire. The tree stage sets the lead on placement estimates; the timing ECO stage measures it again on the extracted wires against the mean ``clk`` register and puts a buffer on the clock pin of any SRAM that leads by more than 0.77 ns. The same stage delays the clock of a register that misses setup by a buffer on its leaf (useful skew), where the paths that the register launches keep 1 ns of setup slack and its data pins 0.15 ns of hold slack. The RTL is pipelined so that every stage fits 6.35 ns at placement, leaving the ECO to 143 MHz only what routing and extraction take.
 
+ECO revision
+------------
+
+The 143 MHz revision, ``forssa_cce_eco``, is the base's final database changed by scripted timing ECO rounds at 7.0 ns. The base's RTL, flow scripts and database stay as they are, so that ``make`` still rebuilds and signs off the base, and the rounds run after it (``eco/round_N.tcl``). The port budgets keep their percentages: the pixel inputs get 40% of the period as input delay (2.80 ns) and the difference outputs 50% (3.50 ns). Hold is judged at the fast corner with 50 ps of uncertainty, and the shift mode is as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - in a round
+   * - function
+     - frozen: every round is proved equivalent to the frozen netlist
+   * - macros, pins, ports, outline, power grid
+     - frozen
+   * - clock tree (buffers, gates, registers, their places, the clock nets' wires)
+     - frozen, so the base's useful-skew and SRAM clock-pin buffers are not available
+   * - standard cells
+     - resized, buffers added or moved, at most 2,035 instances over all rounds
+
+The cap is 4% of the base's 50,890 standard-cell instances (50,714 logic cells and 176 antenna diodes, fill left out), counted as sign-off counts the cells added, resized and moved against the base.
+
+A round times the database that it starts from on that database's extracted parasitics at both corners. Registers, clock gates, clock buffers and clock nets are marked do-not-touch. Only sizing and buffering are used (no cloned gates, pin swaps or removed buffers). Unchanged cells are locked while new and resized cells are legalized, and only the nets of new, resized or moved cells lose their wires and are routed again. While the detailed router runs, the clock nets stand as special wires, so that it routes round them. The round then fills, extracts and writes its own database and parasitics for the next round.
+
 Units
 -----
 

@@ -80,6 +80,8 @@ The ECO stage (``flow/eco.tcl``) extracts the routed wires, repairs slew and cap
      - 0
      - 0, and 0 antenna violations
 
+The placed picture ``runs/placed.png`` (cells drawn as boxes by kind: logic, flops, buffers and ties, from ``flow/image.py`` in the placement stage) is of the 53% outline's placement in these runs, commit 2de2590. The placement stage is unchanged since, so the signed-off base places the same way.
+
 On the 53% outline the ECO stage's repair found 107 slew and 2 fanout misses within its margins (47 cells resized, 39 buffers), 7 drivers still over a limit (7 more buffers), and 54 hold endpoints (54 hold buffers), 152 cells in all. The second routing ended with 0 markers and 0 antenna violations. The final timing (``flow/timing.tcl``, a fresh session with each corner's SPEF) then gives setup -0.115 ns at slow (7 endpoints) and hold +0.112 ns at slow and +0.008 ns at fast in the functional mode, and setup +18.578 ns and hold +0.008 ns in the shift mode. Hold is met. Setup is not, because a full second routing moves the detours that the repair was sized for. The ECO stage's own extraction in the same session read -0.615 ns after the second routing, 0.5 ns off the final timing, so that figure is not used. Not run yet: sign-off on this database.
 
 The ECO stage was reworked after this run, and sign-off was run on each version: see *Whole sign-off runs on the 53% outline*.

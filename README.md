@@ -2,9 +2,7 @@
 
 Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in IHP SG13G2. It serves two beamlets of 8-bit voltage-contrast pixels at one pixel per clock each, keeps three 4,096-pixel rows per beamlet in twelve 256x64 SRAMs, and compares every pixel with bilinear resamples of the same pattern one pitch before and after it, corrected by a beam-distortion map held in two 64x64 SRAMs. Per pixel it outputs a signed difference and a shot-noise flag, 16 cycles after the end of the input row. The block is one flat level, `forssa_cce`, in an L-shaped outline. It is to be signed off at 138 MHz and then brought to 143 MHz by timing ECO on the routed database.
 
-![Routed forssa_cce: Metal2 to TopMetal2 of the final GDS](runs/final.png)
-
-![Placed forssa_cce](runs/placed.png)
+<img src="runs/final.png" alt="Routed forssa_cce: Metal2 to TopMetal2 of the final GDS" width="560">
 
 ## Targets and results
 
