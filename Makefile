@@ -31,7 +31,8 @@ early: $(FLOW_BUILD)/place.odb
 # The whole run: the base to GDS, the ECO rounds at 7.0 ns, the own checks on both levels' final databases, the
 # hand-off views of both revisions and their Liberty check, then one sign-off run of the base and one of
 # forssa_cce_eco for each round. Sign-off's verdicts decide.
-# RECORD=1 writes the base's and the last round's figures to runs/signoff.csv.
+# RECORD=1 writes the base's and the last round's figures to runs/signoff.csv; RELEASE=1 runs them with the
+# release bars.
 ECO_CONFIG := signoff/forssa_cce_eco.toml
 
 # The runs go side by side, since most of each is the kit's DRC on one thread.
@@ -41,11 +42,11 @@ signoff: final gds image eco-rounds
 	$(MAKE) --no-print-directory views views-check VIEW_SOURCE=$(ECO_FINAL) VIEW_PERIOD=$(ECO_PERIOD) \
 	  VIEW_OUT=build/views/eco || status=1; \
 	mkdir -p $(SIGNOFF_BUILD); \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record) \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record) $(if $(RELEASE),--release) \
 	  > $(SIGNOFF_BUILD)/forssa_cce.log 2>&1 & pids="$$!"; \
 	for round in $(ECO_ROUNDS); do \
 	  signoff run $(ECO_CONFIG) -D round=$$round --out $(SIGNOFF_BUILD)/forssa_cce_eco_round_$$round \
-	    $(if $(RECORD),$$(test $$round = $(ECO_LAST) && echo --record)) \
+	    $(if $(RECORD),$$(test $$round = $(ECO_LAST) && echo --record)) $(if $(RELEASE),--release) \
 	    > $(SIGNOFF_BUILD)/forssa_cce_eco_round_$$round.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

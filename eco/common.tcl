@@ -140,6 +140,10 @@ proc close_routing {} {
   global_connect
   note "cells: $added added, $resized resized, $moved moved, $removed removed"
   note "nets rerouted: [dict size $touched]"
+  if {![dict size $touched]} {
+    note "nothing to route: every wire is kept"
+    return
+  }
 
   set failed [catch {global_route -end_incremental -congestion_report_file $::reports/congestion.rpt} message]
   if {$failed} {
@@ -196,7 +200,8 @@ proc close_routing {} {
 # first trial round), whatever their wire type. While it runs, each clock net is therefore a special net: its wire
 # is detached and its shapes, written out from the start database, stand as special wires. The router then routes
 # round them and the net gets its own wire back unchanged. Its global route guides are set aside meanwhile, or the
-# router takes the net for one to route (DRT-0218).
+# router takes the net for one to route (DRT-0218), and its pins are disconnected, or the router, which computes no
+# access point for a special net's pins, stops when it writes them back (DRT-0300, or a crash in setAccessPoint).
 proc hold_clock_wires {free} {
   set ::held [dict create]
   set tech [ord::get_db_tech]
@@ -217,8 +222,14 @@ proc hold_clock_wires {free} {
           [$guide isConnectedToTerm] [$guide isJumper]]
       }
       $net clearGuides
+      set iterms [$net getITerms]
+      $net setDoNotTouch 0
+      foreach iterm $iterms {
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+      }
       $net setSpecial
-      dict set ::held $name [list $net $wire [odb::dbSWire_create $net ROUTED] $guides]
+      dict set ::held $name [list $net $wire [odb::dbSWire_create $net ROUTED] $guides $iterms]
     }
     set swire [lindex [dict get $::held $name] 2]
     if {$layer eq "via"} {
@@ -237,10 +248,17 @@ proc hold_clock_wires {free} {
 }
 
 proc release_clock_wires {} {
+  set cells {}
   dict for {name entry} $::held {
-    lassign $entry net wire swire guides
+    lassign $entry net wire swire guides iterms
     $net destroySWires
     $net clearSpecial
+    foreach iterm $iterms {
+      [$iterm getInst] setDoNotTouch 0
+      $iterm connect $net
+      lappend cells [$iterm getInst]
+    }
+    $net setDoNotTouch 1
     $wire attach $net
     foreach guide $guides {
       lassign $guide layer via_layer box congested connected jumper
@@ -248,6 +266,9 @@ proc release_clock_wires {} {
       $copy setIsConnectedToTerm $connected
       $copy setIsJumper $jumper
     }
+  }
+  foreach cell $cells {
+    $cell setDoNotTouch 1
   }
 }
 
