@@ -51,24 +51,33 @@ proc read_start {} {
 # Registers, clock gates, clock buffers and clock nets are never edited, so the tree keeps its cells, places
 # and wires. A register that was resized would move its clock pin and the leaf's wire with it.
 proc freeze_clock_tree {} {
-  set cells [dict create]
-  set nets 0
+  set ::frozen_nets {}
+  set ::frozen_cells {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     $net setDoNotTouch 1
-    incr nets
+    lappend ::frozen_nets $net
     foreach iterm [$net getITerms] {
-      dict set cells [[$iterm getInst] getName] [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+        [$iterm getInst] setDoNotTouch 1
+        lappend ::frozen_cells [$iterm getInst]
+      }
     }
   }
-  foreach inst [all_registers -cells] {
-    set inst [sta::sta_to_db_inst $inst]
-    dict set cells [$inst getName] $inst
+  # Registers stay free for buffers at their pins, which the resizer refuses at a do-not-touch cell (RSZ-3009).
+  # They keep their size because no flip-flop, latch or clock gate of the library may be chosen.
+  set sequential [get_lib_cells {*/sg13g2_*df* */sg13g2_dl[hl]* */sg13g2_*lgcp*}]
+  set_dont_use $sequential
+  note "clock tree held: [llength $::frozen_cells] clock drivers and [llength $::frozen_nets] clock nets do-not-touch, [llength [lsort -unique [lmap cell $sequential {get_full_name $cell}]]] sequential cells not used"
+}
+
+proc thaw_clock_tree {} {
+  foreach net $::frozen_nets {
+    $net setDoNotTouch 0
   }
-  dict for {name inst} $cells {
-    $inst setDoNotTouch 1
+  foreach cell $::frozen_cells {
+    $cell setDoNotTouch 0
   }
-  note "clock tree held: [dict size $cells] cells (registers, gates, buffers, SRAMs), $nets clock nets"
 }
 
 # INCREMENTAL ROUTING
@@ -222,14 +231,19 @@ proc hold_clock_wires {free} {
           [$guide isConnectedToTerm] [$guide isJumper]]
       }
       $net clearGuides
-      set iterms [$net getITerms]
+      set iterms {}
+      foreach iterm [$net getITerms] {
+        lappend iterms [list $iterm [[$iterm getInst] isDoNotTouch]]
+      }
+      set net_flag [$net isDoNotTouch]
       $net setDoNotTouch 0
-      foreach iterm $iterms {
+      foreach entry $iterms {
+        set iterm [lindex $entry 0]
         [$iterm getInst] setDoNotTouch 0
         $iterm disconnect
       }
       $net setSpecial
-      dict set ::held $name [list $net $wire [odb::dbSWire_create $net ROUTED] $guides $iterms]
+      dict set ::held $name [list $net $wire [odb::dbSWire_create $net ROUTED] $guides $iterms $net_flag]
     }
     set swire [lindex [dict get $::held $name] 2]
     if {$layer eq "via"} {
@@ -250,15 +264,16 @@ proc hold_clock_wires {free} {
 proc release_clock_wires {} {
   set cells {}
   dict for {name entry} $::held {
-    lassign $entry net wire swire guides iterms
+    lassign $entry net wire swire guides iterms net_flag
     $net destroySWires
     $net clearSpecial
-    foreach iterm $iterms {
+    foreach pair $iterms {
+      lassign $pair iterm flag
       [$iterm getInst] setDoNotTouch 0
       $iterm connect $net
-      lappend cells [$iterm getInst]
+      lappend cells [$iterm getInst] $flag
     }
-    $net setDoNotTouch 1
+    $net setDoNotTouch $net_flag
     $wire attach $net
     foreach guide $guides {
       lassign $guide layer via_layer box congested connected jumper
@@ -267,8 +282,10 @@ proc release_clock_wires {} {
       $copy setIsJumper $jumper
     }
   }
-  foreach cell $cells {
-    $cell setDoNotTouch 1
+  foreach {cell flag} $cells {
+    if {$flag} {
+      $cell setDoNotTouch 1
+    }
   }
 }
 
@@ -295,6 +312,7 @@ proc finish_round {} {
   filler_placement $fill_cells
   check_placement
   global_connect
+  thaw_clock_tree
   write_db $::eco_out/final.odb
 
   foreach obstruction [$::block getObstructions] {

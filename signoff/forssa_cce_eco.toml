@@ -23,6 +23,11 @@ vars = { CLK_PERIOD = "7.0" }
 name = "shift"
 sdc = ["constraints/forssa_cce_shift.sdc"]
 
+# POWER
+# The workload runs the functional clock at the ECO period.
+[power]
+workload = "test=workload +period_ns=7.0"
+
 # FROZEN
 # Every round starts from the base's final database. TopMetal1 carries only the grid.
 [frozen]
