@@ -35,7 +35,8 @@ early: $(FLOW_BUILD)/place.odb
 # release bars.
 ECO_CONFIG := signoff/forssa_cce_eco.toml
 
-# The runs go side by side, since most of each is the kit's DRC on one thread.
+# The runs go side by side, since most of each is the kit's DRC on a few threads. An earlier round's run is a record
+# of that round: the level is signed off by its last round, which starts from whatever the earlier ones left.
 signoff: final gds image eco-rounds
 	@status=0; $(MAKE) --no-print-directory -k checks layout-checks eco-checks || status=1; \
 	$(MAKE) --no-print-directory views views-check || status=1; \
@@ -46,10 +47,13 @@ signoff: final gds image eco-rounds
 	  > $(SIGNOFF_BUILD)/forssa_cce.log 2>&1 & pids="$$!"; \
 	for round in $(ECO_ROUNDS); do \
 	  signoff run $(ECO_CONFIG) -D round=$$round --out $(SIGNOFF_BUILD)/forssa_cce_eco_round_$$round \
-	    $(if $(RECORD),$$(test $$round = $(ECO_LAST) && echo --record)) $(if $(RELEASE),--release) \
-	    > $(SIGNOFF_BUILD)/forssa_cce_eco_round_$$round.log 2>&1 & pids="$$pids $$!"; \
+	    $(if $(RECORD),$$(test $$round = $(ECO_LAST) && echo --record)) \
+	    $(if $(RELEASE),$$(test $$round = $(ECO_LAST) && echo --release)) \
+	    > $(SIGNOFF_BUILD)/forssa_cce_eco_round_$$round.log 2>&1 & \
+	  if [ $$round = $(ECO_LAST) ]; then pids="$$pids $$!"; else others="$$others $$!"; fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	for pid in $$others; do wait $$pid; done; \
 	for log in $(SIGNOFF_BUILD)/forssa_cce.log $(foreach round,$(ECO_ROUNDS),$(SIGNOFF_BUILD)/forssa_cce_eco_round_$(round).log); do \
 	  echo "$$log: $$(tail -n 1 $$log)"; done; \
 	exit $$status
