@@ -156,7 +156,7 @@ The rest cannot be reached from the ports within the specification:
 Mutant survivors
 ----------------
 
-In the run above the mutant check catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. One more mutant of each draw was proved equivalent and replaced. The three survivors of this draw are the row writer's, the lag generator's ``loading_current`` and the slot arbiter's, and all three are in the table below.
+In the run above the mutant check catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. One more mutant of each draw was proved equivalent and replaced. The three survivors of this draw are the row writer's, the lag generator's ``loading_current`` and the slot arbiter's, and all three are in the table below. The run from a clean checkout (*Base rebuilt from a clean checkout* in the run records) and the runs of the ECO level drew the same three: the zero test of ``pixel_count[11:3]`` stuck at 1 (``cce_row_writer``, into ``pairs_now``), ``loading_current`` stuck at 0 after reset or reload (``cce_position_generator``), and ``!write_valid`` stuck at 1 in the read grant (``cce_slot_arbiter``). Each stands with its reason below, since no input within the specification shows it. The design and the bench are unchanged for them.
 
 Each mutant that survived the sign-off mutant check got a scenario, unless no input within the specification can show it. The table names the mutants by place and change, since the draw numbers move when the RTL changes.
 
