@@ -104,7 +104,23 @@ proc close_routing {} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # The clock nets' Metal1 jogs run over free sites between their pins. A new or resized cell placed on one would
+  # short it through its own Metal1, and the router, which holds the clock wires, neither moves nor reports it (a
+  # second round's hold buffers shorted four clock nets to VDD, VSS and their own nets). Those sites are blocked
+  # while the cells are legalized.
+  set blockages {}
+  set file [open $::eco_out/clock_shapes.txt]
+  while {[gets $file line] >= 0} {
+    lassign [split $line " "] name layer x0 y0 x1 y1
+    if {$layer ne "Metal1"} continue
+    lappend blockages [odb::dbBlockage_create $::block [expr {$x0 - 240}] $y0 [expr {$x1 + 240}] $y1]
+  }
+  close $file
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  note "placement: [llength $blockages] clock Metal1 jogs kept free of new and resized cells"
   set added 0
   set resized 0
   set moved 0
