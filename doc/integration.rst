@@ -5,7 +5,7 @@ These notes are for the chip team that places twelve ``forssa_cce`` slices. The 
 
 The block ships in two revisions. The base runs ``clk`` at 138 MHz (7.25 ns). The ECO revision, ``forssa_cce_eco``, runs it at 143 MHz (7.0 ns) and is the base's routed database changed by timing ECO rounds that only resize cells and add buffers. Macros, pins, ports, outline, power grid and the whole clock tree (cells, places and clock wires) are frozen in those rounds. Pins, supply pins, scan chains and clock insertion are therefore the same in both revisions, and only the period, the port budgets in ns and the timing views differ. Both revisions keep the cell name ``forssa_cce``, so the chip uses the views of one revision at a time.
 
-Every measured figure below comes from the base's final database (``build/flow/final.odb`` with ``final_slow.spef`` and ``final_fast.spef``), built by the flow of commit 7b8139c. This is the database of the last whole sign-off run (*Whole sign-off runs on the 53% outline*, section *Third whole run*, in the run records), which passed at 138 MHz. The ECO revision had not been signed off when these notes were written, and nothing here was measured on an ECO database.
+Every measured figure below comes from the base's final database (``build/flow/final.odb`` with ``final_slow.spef`` and ``final_fast.spef``), built by the flow of commit 7b8139c. This is the database of the last whole sign-off run (*Whole sign-off runs on the 53% outline*, section *Third whole run*, in the run records), which passed at 138 MHz. The figures were not measured again on the ECO revision's database. Its own checks in the release run (*Release run* in the run records) found its macros, grid and clock wires equal to the base's, its utilization over the L at 52.89% and its SRAM clock leads at 0.613 to 0.746 ns at the slow corner, and its register clock arrivals within 3 ps of the base's (the mean of all ``clk`` registers 2.332 ns against 2.331 ns at slow).
 
 Outline and placement
 ---------------------
@@ -311,7 +311,7 @@ The Liberty views are written from a copy of the functional constraints without 
 
 The physical-only masters are ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``, ``sg13g2_decap_4`` and ``_8``, and ``sg13g2_antennanp``. The base's physical netlist contains 159,150 filler cells and 176 antenna diodes of them, and no decap cell.
 
-``make views-check`` compares each Liberty view with the block's own timing on the extracted layout at the same corner, over 168 arcs (setup and hold at the ``pix*`` inputs, clock to output at the ``dif*`` outputs). On the base every arc agrees within 1.1 ps at slow, typical and fast, against a tolerance of 5 ps. ``make views-check-bad`` shows that the check fails on the slow view put in place of the fast one and on a setup 0.2 ns late. Neither was run on the ECO revision.
+``make views-check`` compares each Liberty view with the block's own timing on the extracted layout at the same corner, over 168 arcs (setup and hold at the ``pix*`` inputs, clock to output at the ``dif*`` outputs). In the release run every arc agrees within 1.1 ps at slow, typical and fast on both revisions, against a tolerance of 5 ps. ``make views-check-bad`` shows that the check fails on the slow view put in place of the fast one and on a setup 0.2 ns late; it was run on the base.
 
 What the chip must add
 ----------------------
@@ -324,7 +324,7 @@ What the chip must add
 Not measured
 ------------
 
-- Nothing was measured on an ECO revision database. Its views, Liberty check, clock insertion and drop were not run.
+- On the ECO revision's database only the release run's own checks and the Liberty check ran; the pin, strap, scan and clock-insertion reports above were not run on it. Its drop is sign-off's (*ECO rounds at 7.0 ns* in the run records).
 - Clock insertion at the typical corner and in scan shift.
 - The Liberty views' arcs at the ring, scan and test ports, which the views check does not compare.
 - Static drop at a feed pitch of 302.4 um on this outline.

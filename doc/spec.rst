@@ -380,6 +380,11 @@ The 143 MHz revision, ``forssa_cce_eco``, is the base's final database changed b
 
 The cap is 4% of the base's 50,890 standard-cell instances (50,714 logic cells and 176 antenna diodes, fill left out), counted as sign-off counts the cells added, resized and moved against the base.
 
+The two rounds find their work by query on the extraction of the database that each starts from:
+
+- Round 1 repairs setup at the slow corner with a 0.15 ns margin, which covers the new wires of the nets that it touches, and hold with 0.05 ns.
+- Round 2 gives every driver over a slew or capacitance limit a buffer at its output, repairs the electrical limits with a 10% margin, raises hold at the fast corner to 0.08 ns for the margin that flat timing at the chip takes, and repairs any setup endpoint left under 0.10 ns.
+
 A round times the database that it starts from on that database's extracted parasitics at both corners. Registers, clock gates, clock buffers and clock nets are marked do-not-touch. Only sizing and buffering are used (no cloned gates, pin swaps or removed buffers). Unchanged cells are locked while new and resized cells are legalized, and only the nets of new, resized or moved cells lose their wires and are routed again. While the detailed router runs, the clock nets stand as special wires, so that it routes round them. The round then fills, extracts and writes its own database and parasitics for the next round.
 
 Units

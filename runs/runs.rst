@@ -186,3 +186,63 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - 0.974 mm2, 52.86%
      - *Whole sign-off runs on the 53% outline*
+   * - base rebuilt from a clean checkout: SIGNOFF PASS, databases identical
+     - 65fd5f4
+     - sign-off
+     - +0.126 (func, slow)
+     - 0
+     - +0.045 at fast, +0.168 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.974 mm2, 52.86%
+     - *Base rebuilt from a clean checkout*
+   * - ECO round 1 at 7.0 ns, clock wires not held (development)
+     - not committed
+     - ECO round, GDS
+     - +0.158 (func, slow, 7.0 ns)
+     - 0
+     - +0.050 at fast, +0.163 at slow
+     - 0
+     - 0 (router); 187 clock nets reworked
+     - 18 cells resized
+     - *ECO rounds at 7.0 ns*
+   * - ECO round 1 at 7.0 ns, clock wires held, sign-off (development)
+     - 7462baa
+     - sign-off
+     - +0.162 (func, slow, 7.0 ns)
+     - 0
+     - +0.048 at fast
+     - 0
+     - 0 (router)
+     - 26 cells touched; FAIL: 2 slew pins over, workload at 7.25 ns
+     - *ECO rounds at 7.0 ns*
+   * - release run, base with the release bars
+     - bc6bdde
+     - sign-off
+     - +0.126 (func, slow)
+     - 0
+     - +0.045 at fast, +0.168 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.974 mm2, 52.86%
+     - *Release run*
+   * - release run, ECO round 1
+     - 8722e58
+     - sign-off
+     - +0.162 (func, slow, 7.0 ns)
+     - 0
+     - +0.048 at fast, +0.158 at slow
+     - 0
+     - 0 (kit deck)
+     - 26 cells touched; FAIL: 2 slew pins over
+     - *ECO rounds at 7.0 ns*
+   * - release run, ECO round 2 with the release bars
+     - 8722e58
+     - sign-off
+     - +0.162 (func, slow, 7.0 ns)
+     - 0
+     - +0.068 at fast, +0.238 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.975 mm2, 52.89%; 95 cells touched
+     - *ECO rounds at 7.0 ns*
