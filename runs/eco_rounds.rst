@@ -4,7 +4,7 @@ ECO rounds at 7.0 ns
 The ECO level ``forssa_cce_eco`` brings the base to 143 MHz by scripted rounds on the base's final database
 (``eco/round_1.tcl``, ``eco/round_2.tcl``, run in order by ``make eco-rounds``). On its own extraction at 7.0 ns the
 base reads setup -0.125 ns (TNS -0.481 ns) at the slow corner and hold +0.163 ns (slow) and +0.053 ns (fast), in
-the flow's timing. Every run below used 6 threads.
+the flow's timing. Every round below ran on 6 threads, the hold tests without an edit on 8.
 
 Rounds
 ------
@@ -105,7 +105,7 @@ nets except those next to its markers. The development runs that led there, on t
   free, and every flip-flop, latch and clock gate of the library is ``dont_use``, so that none is resized; only
   the clock drivers and clock nets are do-not-touch, and the flags are cleared before the database is written.
 
-- The first release run's second round (64 hold buffers, one split buffer) routed with 0 markers, but sign-off
+- The first release run's second round (67 new cells: 64 hold buffers, one split buffer, two from repair_design) routed with 0 markers, but sign-off
   found 9 shorts and LVS two (``VDD ... with clknet_leaf_93_clk_regs ... with clknet_leaf_92_clk_regs``): new cells
   had been legalized onto sites under the clock nets' Metal1 jogs, which run over free sites between pins, and
   their own Metal1 touched the held wires. The router does not report a held wire against a cell. While cells
