@@ -77,4 +77,11 @@ eco-check-clocks: $(ECO_FINAL)/final.odb
 	@rm -rf $(ECO_CHECKS)/clocks
 	@$(call clock_report,$(ECO_CHECKS)/clocks,)
 
-eco-checks: eco-check-frozen eco-check-frozen-bad eco-check-utilization eco-check-clocks
+eco-checks: eco-check-frozen eco-check-frozen-bad eco-check-utilization eco-check-clocks eco-check-notch
+
+.PHONY: eco-check-notch eco-antenna-strict
+eco-check-notch: $(ECO_FINAL)/final.gds
+	@$(call notch_check,$<,$(ECO_CHECKS)/notch/notch.txt)
+
+eco-antenna-strict: $(ECO_FINAL)/final.gds $(STRICT_DECK)
+	@$(call antenna_strict,$<,$(ECO_CHECKS)/antenna)

@@ -76,7 +76,7 @@ check-scan-bad: $(FLOW_BUILD)/place.odb
 
 # The layout checks need the final database, which CI does not build.
 checks: check-four-state check-four-state-bad check-scan check-scan-bad
-layout-checks: check-utilization check-utilization-bad check-clocks check-clocks-bad
+layout-checks: check-utilization check-utilization-bad check-clocks check-clocks-bad check-notch
 
 .PHONY: layout-checks check-utilization check-utilization-bad check-clocks check-clocks-bad
 
@@ -123,3 +123,68 @@ check-clocks-bad: $(FLOW_BUILD)/final.odb $(SPEF_FILES) $(SRAM_LIBS)
 	grep -q "^CLOCKS FAIL 14 SRAMs outside the lead window$$" $(CHECKS_BUILD)/clocks_bad/openroad.log \
 	  || { echo "clock check failed for another reason"; exit 1; }; \
 	echo "clock check failed on SRAMs on the clock root, as it must"
+
+# LAYOUT AGAINST THE NOTCH
+# No shape of the final GDS may lie in the notch, and its boundary must be the L. The small layouts of
+# tests/cases/notch_cases.py show the check passing and failing (release 1.0's faults: a rectangular boundary and a
+# row end's n-well 0.24 um inside the notch).
+.PHONY: check-notch check-notch-cases check-antenna-strict check-antenna-cases check-abstract-cases own-check-cases
+notch_check = mkdir -p $(dir $(2)) && $(PYTHON_EXE) scripts/check_notch_gds.py $(1) > $(2) 2>&1; \
+  status=$$?; cat $(2); test $$status -eq 0
+
+check-notch: $(FLOW_BUILD)/final.gds
+	@$(call notch_check,$<,$(CHECKS_BUILD)/notch/notch.txt)
+
+check-notch-cases:
+	@rm -rf $(CHECKS_BUILD)/notch_cases && $(PYTHON_EXE) tests/cases/notch_cases.py $(CHECKS_BUILD)/notch_cases
+	@$(call notch_check,$(CHECKS_BUILD)/notch_cases/notch_good.gds,$(CHECKS_BUILD)/notch_cases/good.txt)
+	@if $(call notch_check,$(CHECKS_BUILD)/notch_cases/notch_bad.gds,$(CHECKS_BUILD)/notch_cases/bad.txt); then \
+	  echo "notch check passed release 1.0's faults"; exit 1; fi; \
+	grep -q "^MISS notch: layer 31/0: 1 shapes, 0.907 um2" $(CHECKS_BUILD)/notch_cases/bad.txt \
+	  && grep -q "^MISS boundary: layer 189/4 is not the L" $(CHECKS_BUILD)/notch_cases/bad.txt \
+	  || { echo "notch check failed on the bad case for another reason"; exit 1; }; \
+	echo "notch check failed on the n-well in the notch and the rectangular boundary, as it must"
+
+# STRICTER ANTENNA READING
+# The kit's antenna deck, changed as the sign-off tool's closing notes give it (section ihp-sg13g2), so that a driver
+# counts only on the layers where it already joins the gate's net. A gate above 200 is listed, one above 220 fails.
+# The deck runs for over half an hour on the block; a run that does not finish in two hours fails.
+ANTENNA_THREADS ?= 4
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_DECK = $(CHECKS_BUILD)/antenna_deck/strict.drc
+
+$(STRICT_DECK): $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 4 || { echo "the kit's antenna deck no longer takes the changes"; rm -f $@; exit 1; }
+
+antenna_strict = rm -rf $(2) && mkdir -p $(2) && \
+  { timeout 7200 klayout -b -r $(abspath $(STRICT_DECK)) -rd input=$(abspath $(1)) -rd topcell=forssa_cce \
+    -rd report=$(abspath $(2))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) -rd log=$(abspath $(2))/deck.log \
+    > $(2)/klayout.log 2>&1 || { echo "the stricter antenna deck did not finish on $(1), see $(2)/klayout.log"; exit 1; }; } && \
+  python3 scripts/antenna_strict.py $(2)/antenna.lyrdb > $(2)/antenna.txt; status=$$?; cat $(2)/antenna.txt; test $$status -eq 0
+
+check-antenna-strict: $(FLOW_BUILD)/final.gds $(STRICT_DECK)
+	@$(call antenna_strict,$<,$(CHECKS_BUILD)/antenna)
+
+# A report with release 1.0's worst gate (258.2) must fail, and one with a gate at 209.7 alone must pass.
+check-antenna-cases:
+	@python3 scripts/antenna_strict.py tests/cases/antenna_strict_good.lyrdb
+	@if python3 scripts/antenna_strict.py tests/cases/antenna_strict_bad.lyrdb > $(CHECKS_BUILD)/antenna_bad.txt; then \
+	  echo "antenna reading passed a gate at 258.2"; exit 1; fi; \
+	grep -q "1 above 220" $(CHECKS_BUILD)/antenna_bad.txt || { echo "antenna reading failed for another reason"; exit 1; }; \
+	echo "antenna reading failed on a gate at 258.2, as it must"
+
+# ABSTRACT AGAINST THE L
+check-abstract-cases:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_good.lef
+	@if $(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_box.lef > $(CHECKS_BUILD)/abstract_box.txt; then \
+	  echo "abstract check passed a box abstract"; exit 1; fi; \
+	grep -q "^MISS notch: obstruction on Metal1" $(CHECKS_BUILD)/abstract_box.txt \
+	  && grep -q "^MISS overlap: no OVERLAP shape" $(CHECKS_BUILD)/abstract_box.txt \
+	  || { echo "abstract check failed on the box abstract for another reason"; exit 1; }; \
+	echo "abstract check failed on the box abstract, as it must"
+
+own-check-cases: check-notch-cases check-antenna-cases check-abstract-cases
