@@ -331,13 +331,7 @@ proc finish_round {} {
   thaw_clock_tree
   write_db $::eco_out/final.odb
 
-  foreach obstruction [$::block getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-  }
-  foreach blockage [$::block getBlockages] {
-    odb::dbBlockage_destroy $blockage
-  }
-  write_def $::eco_out/final.def
+  write_layout_def $::eco_out/final.def
   write_verilog -remove_cells $fill_cells $::eco_out/final.v
 
   define_process_corner -ext_model_index 0 X

@@ -15,14 +15,7 @@ global_connect
 write_stage final
 
 # DEF AND NETLIST
-# The notch obstructions and the placement blockages mean nothing in the layout, so the DEF goes without them.
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-write_def $results/final.def
+write_layout_def $results/final.def
 write_verilog -remove_cells $fill_cells $results/final.v
 
 # EXTRACTION

@@ -60,24 +60,30 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
-# NOTCH
-# Rows above the notch's south edge stop at its west edge. Its hard placement blockage and obstructions reach the die edge.
+# NOTCH AND HALO
+# The notch is the detector front end's. Rows stop short of it by a halo on both its edges (the specification,
+# Floorplan): rows that reach above its south edge less the halo end at its west edge less the halo, so no cell,
+# well or implant of the block comes nearer the notch than the halo, and no row's rails are cut by a notch edge.
+# Its hard placement blockage and routing obstructions cover the notch itself and reach the die edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
-# The last full row under the notch also stops at its west edge. Its top rail would lie half inside the notch, where
-# pdngen drops it for the obstructions, and the cells east of the notch's west edge would have no VSS.
+set row_end_dbu [expr {round(($notch_x - $notch_halo_x) * $dbu)}]
+set row_top_dbu [expr {round(($notch_y - $notch_halo_y) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] < $notch_y_dbu} continue
+  if {[$box yMax] <= $row_top_dbu} continue
   set name [$row getName]
   set site [$row getSite]
   set origin [$row getOrigin]
   set orient [$row getOrient]
-  set sites [expr {($notch_x_dbu - [lindex $origin 0]) / [$site getWidth]}]
+  set span [expr {$row_end_dbu - [lindex $origin 0]}]
+  if {$span % [$site getWidth]} {
+    utl::error FLW 110 "The notch halo does not end on the site grid."
+  }
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL [expr {$span / [$site getWidth]}] [$site getWidth]
 }
 
 set die_x1_dbu [expr {round($die_x1 * $dbu)}]
@@ -105,6 +111,7 @@ puts $report [format "L core needed at %.0f%%  %12.0f um2" [expr {100 * $utiliza
 puts $report [format "core                   %.2f x %.2f um at (%.2f, %.2f)" [expr {$core_x1 - $core_x0}] $a $core_x0 $core_y0]
 puts $report [format "die                    %.2f x %.2f um" $die_x1 $die_y1]
 puts $report [format "notch                  x from %.2f, y from %.2f um" $notch_x $notch_y]
+puts $report [format "notch halo             %.2f um on the west edge, %.2f um on the south edge" $notch_halo_x $notch_halo_y]
 puts $report [format "L core area            %12.0f um2" $l_core]
 puts $report [format "planned utilization    %12.1f %% (cells before tree and repair, and macros, over the L)" [expr {100 * ($cell_area + $macro_area) / $l_core}]]
 close $report

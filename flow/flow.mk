@@ -1,6 +1,6 @@
 # SETTINGS
 REF_PERIODS ?= 2
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 FLOW_BUILD ?= build/flow
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RTL_INCLUDES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json')).get('inc') or []))")
@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/forssa_cce/ref$(REF_PERIO
 STAGE_ENV = FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) REF_PERIODS=$(REF_PERIODS) \
   REMOVE_ABC_BUFFERS=$(REMOVE_ABC_BUFFERS) PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  ADDITIONAL_LEFS="$(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)" \
+  ADDITIONAL_LEFS="$(abspath $(SRAM_LEFS))" \
   SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(SRAM_LIBS))" \
   FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(SRAM_LIBS))"
 
@@ -54,6 +54,18 @@ $(FLOW_BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	@sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
+# SRAM ANTENNA MARGIN
+# The stricter antenna reading of the GDS found a gate inside an SRAM at 1.29 times the ratio that the flow's check
+# gave its net (258.2 against 199.48), since the SRAM's real gates are smaller than its LEF's ANTENNAGATEAREA. The
+# stages read a copy with every SRAM gate area divided by 1.4, so a net that ends on an SRAM input is repaired to
+# 200 / 1.4 = 143 of the LEF's ratio: a 30% margin on those nets alone.
+SRAM_ANTENNA_FACTOR := 1.4
+SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(FLOW_BUILD)/lef/$(name).lef)
+
+$(FLOW_BUILD)/lef/%.lef: $(PLATFORM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	@awk '$$1 == "ANTENNAGATEAREA" { $$2 = sprintf("%.5f", $$2 / $(SRAM_ANTENNA_FACTOR)) } { print }' $< > $@
+
 # SYNTHESIS
 $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) flow/config.mk)
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -70,7 +82,7 @@ synth: $(FLOW_BUILD)/cells_ref$(REF_PERIODS).txt
 
 # FLOORPLAN TO PLACEMENT
 $(FLOW_BUILD)/floorplan.odb: $(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/load.tcl flow/settings.tcl $(FUNC_SDC)) \
-    $(FLOW_BUILD)/stamps/settings.txt $(SRAM_LIBS)
+    $(FLOW_BUILD)/stamps/settings.txt $(SRAM_LIBS) $(SRAM_LEFS)
 	@$(call run_stage,floorplan)
 
 $(FLOW_BUILD)/macros.odb: $(call stamp,$(FLOW_BUILD)/floorplan.odb flow/macros.tcl flow/settings.tcl)
@@ -82,7 +94,7 @@ $(FLOW_BUILD)/pins.odb: $(call stamp,$(FLOW_BUILD)/macros.odb flow/pins.tcl)
 $(FLOW_BUILD)/scan.odb: $(call stamp,$(FLOW_BUILD)/pins.odb flow/scan.tcl)
 	@$(call run_stage,scan)
 
-$(FLOW_BUILD)/pdn.odb: $(call stamp,$(FLOW_BUILD)/scan.odb flow/pdn.tcl)
+$(FLOW_BUILD)/pdn.odb: $(call stamp,$(FLOW_BUILD)/scan.odb flow/pdn.tcl flow/settings.tcl)
 	@$(call run_stage,pdn)
 
 $(FLOW_BUILD)/place.odb: $(call stamp,$(FLOW_BUILD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/settings.tcl flow/image.py $(FUNC_SDC))

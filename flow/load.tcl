@@ -21,6 +21,44 @@ proc write_stage {name} {
   write_db $::env(FLOW_BUILD)/$name.odb
 }
 
+# The layout's DEF. The notch's obstructions and the placement blockages mean nothing in the layout, so they go, and
+# the die area is written as the L, with the notch taken from its hard blockage, so that the GDS boundary is the L.
+proc write_layout_def {file} {
+  set block [ord::get_db_block]
+  set notch ""
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set notch [$blockage getBBox]
+    }
+  }
+  if {$notch eq ""} {
+    utl::error FLW 901 "No notch blockage to draw the L from."
+  }
+  set x [$notch xMin]
+  set y [$notch yMin]
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  write_def $file
+  set die [$block getDieArea]
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set old "DIEAREA ( [$die xMin] [$die yMin] ) ( $x1 $y1 ) ;"
+  set new "DIEAREA ( 0 0 ) ( $x1 0 ) ( $x1 $y ) ( $x $y ) ( $x $y1 ) ( 0 $y1 ) ;"
+  if {[$die xMin] != 0 || [$die yMin] != 0 || [string first $old $text] < 0} {
+    utl::error FLW 902 "The DEF's die area is not the rectangle ($old), so the L cannot be drawn."
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [string map [list $old $new] $text]
+  close $channel
+}
+
 # Constant inputs share tie cells, eight pins at most (the Liberty fanout limit). The pins of one SRAM are taken in
 # order along its pin edge and the bits of one register in bit order, so that each tie serves close neighbours.
 proc share_ties {tie_cell} {

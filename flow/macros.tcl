@@ -107,8 +107,9 @@ foreach slot {0 1 2} {
   lappend channels [list beamlet1_slot$slot [list $strip_x [expr {$y + $bank_height}] [expr {$odd_x + $bank_width}] $channel_top]]
   set y $channel_top
 }
-if {$y > $a / 2} {
-  utl::error FLW 106 [format "Beamlet 1 channels reach %.1f um, above the notch at %.1f um." $y [expr {$a / 2}]]
+if {$y > $a / 2 - $notch_halo_y} {
+  utl::error FLW 106 [format "Beamlet 1 channels reach %.1f um, into the notch's halo from %.1f um." $y \
+    [expr {$a / 2 - $notch_halo_y}]]
 }
 
 # HALOS AND ROWS

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/settings.tcl
 read_stage scan
 
 # SUPPLY NETS
@@ -30,8 +31,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # NOTCH
-# pdngen runs the TopMetal1 straps over the whole core rectangle. Straps over the notch are cut back to its south
-# edge, and the supply pins are then drawn on what remains.
+# pdngen runs the TopMetal1 straps over the whole core rectangle. Straps over the notch or its halo are cut back to
+# the halo's south edge, which keeps them 3.78 um from the notch against the 1.64 um that TopMetal1 spacing asks, and
+# the supply pins are then drawn on what remains.
 set block [ord::get_db_block]
 set notch ""
 foreach blockage [$block getBlockages] {
@@ -39,8 +41,9 @@ foreach blockage [$block getBlockages] {
     set notch [$blockage getBBox]
   }
 }
-set notch_x [$notch xMin]
-set notch_y [$notch yMin]
+set dbu [$block getDbUnitsPerMicron]
+set halo_x [expr {[$notch xMin] - round($notch_halo_x * $dbu)}]
+set halo_y [expr {[$notch yMin] - round($notch_halo_y * $dbu)}]
 set top [[ord::get_db_tech] findLayer TopMetal1]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -48,8 +51,11 @@ foreach name {VDD VSS} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $top} continue
-      if {[$box xMin] >= $notch_x && [$box yMax] > $notch_y} {
-        set kept [list [$box xMin] [$box yMin] [$box xMax] $notch_y]
+      if {[$box xMax] > $halo_x && [$box yMax] > $halo_y} {
+        if {[$box xMin] < $halo_x} {
+          utl::error FLW 301 "A TopMetal1 strap straddles the notch halo's west edge."
+        }
+        set kept [list [$box xMin] [$box yMin] [$box xMax] $halo_y]
         odb::dbSBox_destroy $box
         odb::dbSBox_create $swire $top {*}$kept STRIPE
         lappend straps $kept

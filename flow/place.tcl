@@ -341,11 +341,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
   set box [$inst getBBox]
-  if {[$box xMax] > [$notch xMin] && [$box yMax] > [$notch yMin]} {
+  if {[$box xMax] > [$notch xMin] - round($notch_halo_x * $dbu) && [$box yMax] > [$notch yMin] - round($notch_halo_y * $dbu)} {
     incr in_notch
   }
 }
-record [format "utilization over the L: (%.0f + %.0f) / %.0f um2 = %.1f%%, cells in the notch %d" \
+record [format "utilization over the L: (%.0f + %.0f) / %.0f um2 = %.1f%%, cells in the notch or its halo %d" \
   $cell_area $macro_area $l_area [expr {100 * ($cell_area + $macro_area) / $l_area}] $in_notch]
 
 # GLOBAL ROUTE

@@ -5,6 +5,10 @@ set utilization 0.53
 set tree_and_repair 0.43
 set channel_width 100.0
 set corridor_height 110.0
+# Keep-out beside the notch's west and south edges, in whole sites and rows (the specification, Floorplan): the
+# cells' n-well reaches 0.24 um past their outline, and a front end's n-buried layer needs 2.2 um from it (NBL.d).
+set notch_halo_x 2.88
+set notch_halo_y 3.78
 
 # PLACEMENT
 set place_density 0.60

@@ -22,6 +22,9 @@ set target_ring_chains 1
 set signal_top Metal5
 set supply_top TopMetal1
 set metal_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+# Keep-out beside the notch's west and south edges (the specification, Floorplan).
+set target_halo_x 2.88
+set target_halo_y 3.78
 
 # FLOW SETTINGS
 source $::env(CHECK_SETTINGS)
@@ -34,6 +37,9 @@ if {[lsearch $metal_order $signal_top_setting] > [lsearch $metal_order $signal_t
 }
 if {$supply_layer ne $supply_top} {
   miss "settings: top supply layer $supply_layer, target $supply_top"
+}
+if {abs($notch_halo_x - $target_halo_x) > 1e-6 || abs($notch_halo_y - $target_halo_y) > 1e-6} {
+  miss "settings: notch halo $notch_halo_x x $notch_halo_y um, target $target_halo_x x $target_halo_y um"
 }
 if {$core_chains != $target_core_chains || $ring_chains != $target_ring_chains} {
   miss "settings: $core_chains core and $ring_chains ring chains, target $target_core_chains and $target_ring_chains"
@@ -82,6 +88,12 @@ set notch_y [$notch yMin]
 proc in_notch {box} {
   expr {[$box xMax] > $::notch_x && [$box yMax] > $::notch_y && [$box xMin] < [$::die xMax] && [$box yMin] < [$::die yMax]}
 }
+# The halo is a keep-out for rows, cells and the TopMetal1 straps: none may reach past the notch's edges less the halo.
+set halo_x [expr {$notch_x - round($target_halo_x * $dbu)}]
+set halo_y [expr {$notch_y - round($target_halo_y * $dbu)}]
+proc in_keepout {box} {
+  expr {[$box xMax] > $::halo_x && [$box yMax] > $::halo_y && [$box xMin] < [$::die xMax] && [$box yMin] < [$::die yMax]}
+}
 if {abs(($notch_x - [$core xMin]) - [$core dx] / 2) > $dbu || abs(($notch_y - [$core yMin]) - [$core dy] / 2) > $dbu} {
   miss "notch: corner at ([expr {$notch_x / double($dbu)}], [expr {$notch_y / double($dbu)}]) is not the core's centre"
 }
@@ -101,16 +113,16 @@ foreach layer $metal_order {
   }
 }
 foreach row [$block getRows] {
-  if {[in_notch [$row getBBox]]} {
-    miss "notch: row [$row getName] reaches into it"
+  if {[in_keepout [$row getBBox]]} {
+    miss "notch: row [$row getName] reaches into the notch or its halo"
   }
 }
 set intruders 0
 foreach inst [$block getInsts] {
-  if {[in_notch [$inst getBBox]]} {
+  if {[in_keepout [$inst getBBox]]} {
     incr intruders
     if {$intruders <= 5} {
-      miss "notch: cell [$inst getName] ([[$inst getMaster] getName]) inside it"
+      miss "notch: cell [$inst getName] ([[$inst getMaster] getName]) inside the notch or its halo"
     }
   }
 }
@@ -122,6 +134,10 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if {[in_notch $box]} {
         miss "notch: supply shape of [$net getName] inside it"
+        break
+      }
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_top && [in_keepout $box]} {
+        miss "notch: $supply_top strap of [$net getName] inside the halo"
         break
       }
     }

@@ -1,10 +1,13 @@
-# Settings that break the floorplan targets: signals up to TopMetal1, a 60% utilization and sixteen core chains.
+# Settings that break the floorplan targets: signals up to TopMetal1, a 60% utilization, no notch halo and sixteen
+# core chains.
 
 # FLOORPLAN
 set utilization 0.60
 set tree_and_repair 0.15
 set channel_width 100.0
 set corridor_height 110.0
+set notch_halo_x 0.0
+set notch_halo_y 0.0
 
 # PLACEMENT
 set place_density 0.60
