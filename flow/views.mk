@@ -57,7 +57,7 @@ $(VIEW_NAME)_fast.spef: $(call view_stamp,$(VIEW_FAST_SPEF))
 # ABSTRACT, NETLISTS, TYPICAL SPEF AND CONSTRAINTS
 LAYOUT_VIEWS = $(addprefix $(VIEW_NAME),.lef .v _physical.v _typ.spef _func.sdc)
 
-$(LAYOUT_VIEWS) &: $(call view_stamp,$(VIEW_DB) $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) flow/views.tcl $(FUNC_SDC)) \
+$(LAYOUT_VIEWS) &: $(call view_stamp,$(VIEW_DB) $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) flow/views.tcl flow/abstract_l.py $(FUNC_SDC)) \
     $(VIEW_OUT)/stamps/settings.txt $(SRAM_LIBS)
 	@$(call view_session,views_func,views,VIEW_MODE=func VIEW_MODE_SDC=$(FUNC_SDC) \
 	  VIEW_SLOW_SPEF=$(VIEW_SLOW_SPEF) VIEW_FAST_SPEF=$(VIEW_FAST_SPEF),$(LAYOUT_VIEWS))
@@ -112,6 +112,8 @@ views-check: $(VIEWS)
 	{ $(call check_view,slow,$(VIEW_NAME)_slow.lib,$(VIEW_OUT)/reports/check_slow); } || status=1; \
 	{ $(call check_view,typ,$(VIEW_NAME)_typ.lib,$(VIEW_OUT)/reports/check_typ); } || status=1; \
 	{ $(call check_view,fast,$(VIEW_NAME)_fast.lib,$(VIEW_OUT)/reports/check_fast); } || status=1; \
+	$(PYTHON_EXE) scripts/check_abstract.py $(VIEW_NAME).lef > $(VIEW_OUT)/reports/check_abstract.txt 2>&1 || status=1; \
+	cat $(VIEW_OUT)/reports/check_abstract.txt; \
 	exit $$status
 
 # The check must fail on the slow view put in place of the fast one, and on the fast view with the setup of

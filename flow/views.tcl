@@ -17,14 +17,29 @@ set block [ord::get_db_block]
 if {$mode eq "func"} {
   # ABSTRACT
   # TopMetal2 belongs to the chip, but the floorplan blocks it over the notch, and with that obstruction the abstract
-  # would block TopMetal2 over the whole outline. It is dropped here, in this session only. Metal1 to TopMetal1 are
-  # blocked over the whole outline, notch included, with the supply pins on TopMetal1.
+  # would block TopMetal2 over the whole outline. It is dropped here, in this session only. write_abstract_lef blocks
+  # Metal1 to TopMetal1 over the bounding box; flow/abstract_l.py cuts each obstruction to the L and adds the L as the
+  # macro's OVERLAP shape, so the notch is free on every layer. The supply pins stay on TopMetal1.
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set notch ""
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set notch [$blockage getBBox]
+    }
+  }
+  if {$notch eq ""} {
+    utl::error FLW 701 "No notch blockage in $::env(VIEW_DB)."
+  }
   foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal2"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef -bloat_occupied_layers $out/forssa_cce.lef
+  write_abstract_lef -bloat_occupied_layers $out/work/forssa_cce_box.lef
+  puts [exec python3 flow/abstract_l.py $out/work/forssa_cce_box.lef $out/forssa_cce.lef \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}] \
+    [expr {[$notch xMin] / double($dbu)}] [expr {[$notch yMin] / double($dbu)}]]
 
   # PHYSICAL-ONLY MASTERS
   # Fill, decap, tap, end cap and antenna masters without a signal output.
