@@ -55,10 +55,14 @@ $(FLOW_BUILD)/final.gds: $(call stamp,$(FLOW_BUILD)/final.odb flow/gds.py)
 $(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/final.gds flow/layout_image.py
 	@$(PYTHON_EXE) flow/layout_image.py $< $@
 
+# The notch's inner corner, where the halo shows between the last cells and the notch's edges (runs/notch.png).
+$(FLOW_BUILD)/reports/notch.png: $(FLOW_BUILD)/final.gds flow/notch_image.py
+	@$(PYTHON_EXE) flow/notch_image.py $< $@
+
 .PHONY: cts route eco final gds image
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/final_timing_func.txt $(FLOW_BUILD)/reports/final_timing_shift.txt
 gds: $(FLOW_BUILD)/final.gds
-image: $(FLOW_BUILD)/reports/final.png
+image: $(FLOW_BUILD)/reports/final.png $(FLOW_BUILD)/reports/notch.png
