@@ -273,7 +273,7 @@ Every flop is a scan flop. There are 8 core chains and one ring chain, each cloc
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with its northeast quarter notched out for the detector front end. We write *a* for the core height, so the core is 2\ *a* x *a* and the L holds 1.5 *a*\ :sup:`2`. The notch is blocked on every layer, holds no rows and gets no grid.
+The outline is a 2:1 rectangle with its northeast quarter notched out for the detector front end. We write *a* for the core height, so the core is 2\ *a* x *a* and the L holds 1.5 *a*\ :sup:`2`. The notch is blocked on every layer, holds no rows and gets no grid, and a halo keeps the block's cells back from its two edges (*Notch halo* below). No shape of the block's layout lies in the notch, and its GDS boundary and its abstract are the L.
 
 Outline
 ~~~~~~~
@@ -295,6 +295,54 @@ The RTL was frozen at commit d3e79eb, and the outline was fixed then from the fi
      - 4,149,351 um2
 
 The die's bounding box of 5,735,478 um2 is the limit on the die area from here on. The floorplan script holds these figures as constants and no longer derives them. It still computes the L that the synthesized netlist needs at 53% with 43% growth, and stops when that exceeds 4,149,351 um2, so the die never follows the cell area. A later RTL change that needs more needs a reason from a report, a review finding or a failing test.
+
+Notch halo
+~~~~~~~~~~
+
+The notch's two edges are the block's edges toward the front end, and the front end may draw up to them: its own n-well, n-buried layer and metal can touch the notch's edges from the inside. The block therefore keeps on its own side every spacing that the kit's layout rules (*SG13G2 layout rules*, sections NWell, nBuLay, pSD, Metal1 and Metaln) ask between its shapes and an unrelated shape at the edge. These are the layers that cells and wires bring to a row end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer at a row end
+     - what reaches past the cell outline
+     - spacing to an unrelated shape
+     - needed from the notch edge (um)
+   * - NWell
+     - 0.24 um (the cells' n-well overhang, seen at x = 1693.68 um in release 1.0)
+     - 2.2 um to an n-buried layer on another net (NBL.d); 1.8 um to an n-well on another net (NW.b1)
+     - 2.44
+   * - pSD, nSD
+     - within the n-well's overhang
+     - 0.31 um (pSD.b)
+     - 0.55
+   * - Metal1 to Metal5
+     - the rails end at the row end; routed wires keep the router's spacing to the notch's obstructions
+     - 0.18 um (M1.b) to 0.24 um (Mn.e, wide wires)
+     - 0.24
+   * - TopMetal1
+     - the supply straps
+     - 1.64 um (TM1.b)
+     - 1.64
+
+The largest need, 2.44 um, sets the halo, rounded up to whole sites on the west edge and to a whole row on the south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - halo
+     - rows
+   * - notch west edge (x = 1693.44 um)
+     - 2.88 um (6 sites)
+     - every row above y = 842.94 um ends at x = 1690.56 um: the 220 rows of the northwest arm and the one row just under the notch's south edge
+   * - notch south edge (y = 846.72 um)
+     - 3.78 um (1 row)
+     - the rows that run on under the notch end at y = 842.94 um
+
+Rows are cut at the halo, not at the notch, so no row's rails are cut by a notch edge, and the TopMetal1 straps over the south arm stop at y = 842.94 um, 3.78 um from the notch against the 1.64 um that TopMetal1 asks. The pixel input pins stay on the notch's two edges, in the order and on the layers of release 1.0 (Metal3 on the west edge, Metal4 on the south edge), since those edges are where the front end joins the block; their wires cross the halo. The halo is a keep-out for rows, cells and straps in the floorplan check, and the final GDS is read for shapes in the notch on every layer (``make check-notch``).
+
+The halo takes 2.88 um by 835.38 um and 3.78 um by 1,666.08 um of rows, about 8,700 um\ :sup:`2`; the utilization over the L keeps its definition (cells and macros over the L core of 4,149,351 um\ :sup:`2`), so it does not move with the halo.
 
 Macros
 ~~~~~~
@@ -325,7 +373,12 @@ Pins are placed by edge: ``pix0_*``, ``clk`` and ``rst_n`` on the notch's west e
 Power grid
 ~~~~~~~~~~
 
-Metal1 rails feed the rows. Metal5 horizontal straps run over every SRAM and cross its Metal4 supply pins. TopMetal1 vertical straps cover the whole L and are the block's supply pins, fed where the chip's TopMetal2 straps cross them. Metal5 stays free for signals over the standard cells, and TopMetal2 belongs to the chip. The static drop must stay within 3% per rail.
+Metal1 rails feed the rows. Metal5 horizontal straps run over every SRAM and cross its Metal4 supply pins. TopMetal1 vertical straps cover the L, stopping at the notch halo over the south arm, and are the block's supply pins, fed where the chip's TopMetal2 straps cross them. Metal5 stays free for signals over the standard cells, and TopMetal2 belongs to the chip. The static drop must stay within 3% per rail.
+
+Antennas
+~~~~~~~~
+
+Every net meets the antenna ratio of 200 in the flow's check, with diodes (``sg13g2_antennanp``) and layer jumps where it does not. A net that ends on an SRAM input needs more: the kit's SRAMs give each input an ``ANTENNAGATEAREA`` of 0.20085 um\ :sup:`2`, but their real gates are smaller, and the stricter reading of release 1.0's GDS (the kit's antenna deck with a driver counted only on the layers where it already joins the net) read one such gate at 258.2 where the flow's check gave its net 199.48 on Metal4, a factor of about 1.29. The flow therefore reads copies of the SRAM LEFs with every gate area divided by 1.4, so that a net ending on an SRAM input is repaired to a ratio of 143 of the kit's figure, a margin of 30%, and other nets keep the limit. On the final GDS of both revisions the stricter reading must find no gate above 220, and each gate above 200 is listed in the run records (``make check-antenna-strict``, ``make eco-antenna-strict``).
 
 Timing budgets
 --------------
@@ -376,16 +429,18 @@ The 143 MHz revision, ``forssa_cce_eco``, is the base's final database changed b
    * - clock tree (buffers, gates, registers, their places, the clock nets' wires)
      - frozen, so the base's useful-skew and SRAM clock-pin buffers are not available
    * - standard cells
-     - resized, buffers added or moved, at most 2,035 instances over all rounds
+     - resized, buffers added or moved, at most 2,037 instances over all rounds
 
-The cap is 4% of the base's 50,890 standard-cell instances (50,714 logic cells and 176 antenna diodes, fill left out), counted as sign-off counts the cells added, resized and moved against the base.
+The cap is 4% of the base's 50,939 standard-cell instances (50,683 logic cells and 256 antenna diodes, fill left out, in the final database of release 1.1's base), rounded down to 2,037, counted as sign-off counts the cells added, resized and moved against the base. Release 1.0's base had 50,890 (50,714 and 176) and a cap of 2,035; the halo and the SRAM antenna margin changed the count.
 
 The two rounds find their work by query on the extraction of the database that each starts from:
 
 - Round 1 repairs setup at the slow corner with a 0.15 ns margin, which covers the new wires of the nets that it touches, and hold with 0.05 ns.
 - Round 2 gives every driver over a slew or capacitance limit a buffer at its output, repairs the electrical limits with a 10% margin, raises hold at the fast corner to 0.08 ns for the margin that flat timing at the chip takes, and repairs any setup endpoint left under 0.10 ns.
 
-A round times the database that it starts from on that database's extracted parasitics at both corners. Registers, clock gates, clock buffers and clock nets are marked do-not-touch. Only sizing and buffering are used (no cloned gates, pin swaps or removed buffers). Unchanged cells are locked while new and resized cells are legalized, and only the nets of new, resized or moved cells lose their wires and are routed again. While the detailed router runs, the clock nets stand as special wires, so that it routes round them. The round then fills, extracts and writes its own database and parasitics for the next round.
+A round times the database that it starts from on that database's extracted parasitics at both corners. Registers, clock gates, clock buffers and clock nets are marked do-not-touch. Only sizing and buffering are used (no cloned gates, pin swaps or removed buffers). Unchanged cells are locked while new and resized cells are legalized, with the clock nets' Metal1 jogs blocked, and a new, resized or moved cell that ends under a clock net's Metal2 is legalized again with that Metal2 blocked. Only the nets of new, resized or moved cells lose their wires and are routed again. While the detailed router runs, the clock nets stand as special wires, so that it routes round them. A marker that the router leaves between a held clock wire and a rerouted net undoes the edit behind that net: its changed cells get back their master, place and orientation, and its nets their wires, copied from the start database, and are then held with the clock nets for another pass (an added cell cannot be undone and stops the round). The round then fills, extracts and writes its own database and parasitics for the next round.
+
+The base uses the same machinery once, at its own period, as its last stage (``flow/mend.tcl``): its ECO stage routes every net again after repairing the electrical limits, and the new wires can take a driver back over a limit, so every driver still over a slew or capacitance limit on the finished database's extraction gets a buffer at its output, and only those nets are routed again.
 
 Units
 -----

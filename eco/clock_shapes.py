@@ -1,6 +1,6 @@
-# Usage: openroad -python -no_init eco/clock_shapes.py DB OUT
-# Writes every shape of every clock net's wire, one per line: net and layer with a box, or net, 'via', the via's
-# name and its origin, in database units.
+# Usage: openroad -python -no_init eco/clock_shapes.py DB OUT [NET ...]
+# Writes every shape of every clock net's wire, or of the named nets' wires, one per line: net and layer with a box,
+# or net, 'via', the via's name and its origin, in database units.
 import os
 import sys
 
@@ -12,9 +12,12 @@ block = db.getChip().getBlock()
 nets = 0
 shapes = 0
 squares = 0
+names = set(sys.argv[3:])
 with open(sys.argv[2], "w") as out:
     for net in block.getNets():
-        if net.getSigType() != "CLOCK" or net.isSpecial() or not net.getWire():
+        if names and net.getName() not in names:
+            continue
+        if (not names and net.getSigType() != "CLOCK") or net.isSpecial() or not net.getWire():
             continue
         nets += 1
         paths = odb.dbWirePathItr()
@@ -44,4 +47,4 @@ with open(sys.argv[2], "w") as out:
                 shapes += 1
 print(f"clock_shapes: {nets} nets, {shapes} shapes, {squares} square boxes")
 sys.stdout.flush()
-os._exit(0 if nets else 1)
+os._exit(0 if nets and (not names or nets == len(names)) else 1)

@@ -91,7 +91,8 @@ proc open_routing {} {
   global_route -start_incremental
   set ::before [dict create]
   foreach inst [$::block getInsts] {
-    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation] \
+      [$inst getOrient]]
   }
 }
 
@@ -109,18 +110,49 @@ proc close_routing {} {
   # second round's hold buffers shorted four clock nets to VDD, VSS and their own nets). Those sites are blocked
   # while the cells are legalized.
   set blockages {}
+  set metal2 {}
   set file [open $::eco_out/clock_shapes.txt]
   while {[gets $file line] >= 0} {
     lassign [split $line " "] name layer x0 y0 x1 y1
+    if {$layer eq "Metal2"} {
+      lappend metal2 [list [expr {$x0 - 240}] [expr {$y0 - 240}] [expr {$x1 + 240}] [expr {$y1 + 240}]]
+    }
     if {$layer ne "Metal1"} continue
     lappend blockages [odb::dbBlockage_create $::block [expr {$x0 - 240}] $y0 [expr {$x1 + 240}] $y1]
   }
   close $file
   detailed_placement
+  # A new, resized or moved cell under a clock net's Metal2 can leave its net no access that clears the held wire
+  # (a resized buffer under a clock via on release 1.1's first base; the router left a Metal2 short). Each such cell
+  # is legalized again with the Metal2 shapes above it blocked, three times at most.
+  set under 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set hits {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $::before $name]} {
+        lassign [dict get $::before $name] master status location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+      }
+      set box [$inst getBBox]
+      foreach shape $metal2 {
+        lassign $shape x0 y0 x1 y1
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+          lappend hits $shape
+        }
+      }
+    }
+    if {![llength $hits]} break
+    foreach shape [lsort -unique $hits] {
+      lappend blockages [odb::dbBlockage_create $::block {*}$shape]
+      incr under
+    }
+    detailed_placement
+  }
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }
-  note "placement: [llength $blockages] clock Metal1 jogs kept free of new and resized cells"
+  note "placement: clock Metal1 jogs kept free of new and resized cells, and $under clock Metal2 shapes over them blocked"
   set added 0
   set resized 0
   set moved 0
@@ -153,6 +185,7 @@ proc close_routing {} {
       incr removed
     }
   }
+  set ::touched $touched
   dict for {name net} $touched {
     if {[$net getSigType] eq "CLOCK"} {
       utl::error FLW 702 "clock net $name would lose its wires"
@@ -179,25 +212,37 @@ proc close_routing {} {
   detailed_route -droute_end_iter 12 -verbose 1 -output_drc $::reports/drc.rpt
   release_clock_wires
 
-  # A marker between a held clock wire and another net that the router could not clear in its passes leaves that
-  # clock net to the router: every other clock net is held again, and the router routes once more.
-  set freed [dict create]
-  if {[file exists $::reports/drc.rpt]} {
-    foreach line [split [exec cat $::reports/drc.rpt] \n] {
-      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-      foreach source [split [string trim $sources] " "] {
-        if {[regsub {^net:} $source {} name] && [dict exists $::held $name]} {
-          dict set freed $name 1
+  # A marker between a held clock wire and another net that the router could not clear in its passes means that the
+  # edit left that net no way past the frozen clock wire (a resized cell's pin under a clock net's Metal2, seen on
+  # release 1.1's first base). The clock wire stays as it is. The edit is undone instead: every changed cell on the
+  # net, and on the rerouted nets of those cells in turn, gets its old master, place and orientation back, and those
+  # nets get their old wires back. The router then routes once more with every clock net held.
+  # The nets that get their old wires back are held with the clock nets from then on, as special wires drawn from
+  # the start database, since the two were clean together there. Three such passes at most.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set blocked [dict create]
+    if {[file exists $::reports/drc.rpt]} {
+      foreach line [split [exec cat $::reports/drc.rpt] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set names [lmap source [split [string trim $sources] " "] {regsub {^net:} $source {}}]
+        if {![llength [lmap name $names {if {[dict exists $::held $name]} {set name} else continue}]]} continue
+        foreach name $names {
+          if {[dict exists $::touched $name] && ![dict exists $::held $name]} {
+            dict set blocked $name 1
+          }
         }
       }
     }
-  }
-  if {[dict size $freed]} {
-    note "clock nets left to the router after [regexp -all -line {^\s*violation type:} [exec cat $::reports/drc.rpt]] markers: [lsort [dict keys $freed]]"
-    hold_clock_wires [dict keys $freed]
+    if {![dict size $blocked]} break
+    note "edits reverted after [regexp -all -line {^\s*violation type:} [exec cat $::reports/drc.rpt]] markers against held wires: [revert_edits [dict keys $blocked]]"
+    exec openroad -python -no_init -no_splash eco/clock_shapes.py $::eco_in/final.odb $::eco_out/held_shapes_$pass.txt \
+      {*}$::restored >& $::reports/held_shapes_$pass.log
+    lappend ::held_files $::eco_out/held_shapes_$pass.txt
+    hold_clock_wires {}
     detailed_route {*}$route_args
     release_clock_wires
   }
+  set freed [dict create]
   set rounds 0
   while {[check_antennas -report_file $::reports/antennas.txt] > 0 && $rounds < 2} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
@@ -214,10 +259,112 @@ proc close_routing {} {
   }
   set antennas [check_antennas -report_file $::reports/antennas.txt]
   note "detailed route: $markers DRC markers, $antennas antenna violations"
+  if {[info exists ::start_db]} {
+    odb::dbDatabase_destroy $::start_db
+    unset ::start_db
+  }
   if {$markers > 0} {
     write_db $::eco_out/failed.odb
     utl::error FLW 704 "routing after the edits did not converge: $markers markers left"
   }
+}
+
+# LIMIT DRIVERS
+# Every driver over a slew or capacitance limit on the extracted wires gets a buffer of its own at its output, which
+# then drives the long wire and all the loads. Buffers and their nets are named after the prefix.
+proc split_limit_drivers {prefix} {
+  set drivers [dict create]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [$driver getName /] $driver
+    }
+  }
+  set split 0
+  dict for {name driver} $drivers {
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads [get_pins [$iterm getName /]]
+      }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {$x / double($::dbu)}] \
+      [expr {$y / double($::dbu)}]] -buffer_name ${prefix}_$split -net_name ${prefix}_net_$split
+    incr split
+  }
+  note "electrical: [dict size $drivers] drivers over a limit on the extracted wires ([lsort [dict keys $drivers]]), $split buffers at their outputs"
+}
+
+# REVERTED EDITS
+# Undoes the edits behind the given rerouted nets: the changed cells on them, and on the rerouted nets of those cells
+# in turn, get their start master, place and orientation back, and every net reached gets its start wire back. An
+# added cell cannot be undone here and stops the round, as does a placement that the undone cells no longer fit.
+proc revert_edits {names} {
+  set queue $names
+  set nets [dict create]
+  set cells [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    if {[dict exists $nets $name] || ![dict exists $::touched $name]} continue
+    set net [dict get $::touched $name]
+    dict set nets $name $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      if {[dict exists $cells $cell]} continue
+      if {![dict exists $::before $cell]} {
+        utl::error FLW 706 "net $name, blocked by a held clock wire, has the added cell $cell, which cannot be undone"
+      }
+      lassign [dict get $::before $cell] master status location orient
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+      dict set cells $cell $inst
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL"} {
+          lappend queue [[$other getNet] getName]
+        }
+      }
+    }
+  }
+  dict for {cell inst} $cells {
+    lassign [dict get $::before $cell] master status location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+  }
+  # The start wires are copied from the start database, read a second time; its layers, vias and the pins of the
+  # undone cells have the same numbers in both.
+  if {![info exists ::start_db]} {
+    set ::start_db [odb::dbDatabase_create]
+    odb::read_db $::start_db $::eco_in/final.odb
+  }
+  set start_block [[$::start_db getChip] getBlock]
+  set ::restored {}
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set start_net [$start_block findNet $name]
+    if {$start_net eq "NULL" || [$start_net getWire] eq "NULL"} {
+      utl::error FLW 708 "net $name has no wire in the start database"
+    }
+    [odb::dbWire_create $net] append [$start_net getWire]
+    lappend ::restored $name
+  }
+  if {[catch {check_placement} message]} {
+    utl::error FLW 707 "the undone cells [dict keys $cells] no longer fit: $message"
+  }
+  global_connect
+  return "[dict size $cells] cells ([lsort [dict keys $cells]]) and [dict size $nets] nets"
 }
 
 # HELD CLOCK WIRES
@@ -227,11 +374,17 @@ proc close_routing {} {
 # round them and the net gets its own wire back unchanged. Its global route guides are set aside meanwhile, or the
 # router takes the net for one to route (DRT-0218), and its pins are disconnected, or the router, which computes no
 # access point for a special net's pins, stops when it writes them back (DRT-0300, or a crash in setAccessPoint).
+set ::held_files {}
 proc hold_clock_wires {free} {
   set ::held [dict create]
   set tech [ord::get_db_tech]
-  set file [open $::eco_out/clock_shapes.txt]
-  while {[gets $file line] >= 0} {
+  set lines {}
+  foreach path [concat [list $::eco_out/clock_shapes.txt] $::held_files] {
+    set file [open $path]
+    lappend lines {*}[split [string trimright [read $file] \n] \n]
+    close $file
+  }
+  foreach line $lines {
     lassign [split $line " "] name layer x0 y0 x1 y1
     if {$name in $free} continue
     if {![dict exists $::held $name]} {
@@ -272,8 +425,7 @@ proc hold_clock_wires {free} {
       odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
     }
   }
-  close $file
-  note "clock wires held: [dict size $::held] nets"
+  note "wires held: [dict size $::held] nets"
   flush stdout
 }
 

@@ -8,33 +8,7 @@ open_routing
 # 671 um of wire on the first round's extraction, and repair_design, which sees that net on its placement estimate,
 # left it. Every driver over a slew or capacitance limit on the extracted wires therefore gets a buffer of its own
 # at its output, which then drives the long wire, as the base's ECO stage does.
-set drivers [dict create]
-utl::redirectStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set text [utl::redirectStringEnd]
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} continue
-  set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set drivers [$driver getName /] $driver
-  }
-}
-set split 0
-dict for {name driver} $drivers {
-  set loads {}
-  foreach iterm [[$driver getNet] getITerms] {
-    if {$iterm ne $driver} {
-      lappend loads [get_pins [$iterm getName /]]
-    }
-  }
-  lassign [[$driver getInst] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {$x / double($::dbu)}] \
-    [expr {$y / double($::dbu)}]] -buffer_name eco_split_$split -net_name eco_split_net_$split
-  incr split
-}
-note "electrical: [dict size $drivers] drivers over a limit on the extracted wires, $split buffers at their outputs"
+split_limit_drivers eco_split
 repair_design -slew_margin 10 -cap_margin 10
 
 # HOLD

@@ -12,12 +12,28 @@ $(FLOW_BUILD)/route.odb: $(call stamp,$(FLOW_BUILD)/cts.odb flow/route.tcl flow/
 $(FLOW_BUILD)/eco.odb: $(call stamp,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/load.tcl flow/settings.tcl $(FUNC_SDC))
 	@$(call run_stage,eco)
 
-# FILL, VIEWS AND EXTRACTION
-# The stage writes final.odb before its reports, so a failed run must not leave it behind.
-$(FLOW_BUILD)/final.odb: $(call stamp,$(FLOW_BUILD)/eco.odb flow/finish.tcl)
+# FILL, DEF AND EXTRACTION
+# The stage writes its database before the DEF and the SPEF, so a failed run must not leave it behind.
+$(FLOW_BUILD)/finish/final.odb: $(call stamp,$(FLOW_BUILD)/eco.odb flow/finish.tcl flow/load.tcl)
 	@($(call run_stage,finish)) || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/finish/final_slow.spef $(FLOW_BUILD)/finish/final_fast.spef: $(FLOW_BUILD)/finish/final.odb
+
+# ELECTRICAL MEND
+# An ECO round at the base's period on the finished database: drivers still over a slew or capacitance limit get a
+# buffer at their output, the limits are repaired with a 10% margin, and only the changed nets are routed again, with
+# the clock wires held. It writes the base's final database, DEF, netlist and SPEF.
+$(FLOW_BUILD)/final.odb: $(call stamp,$(FLOW_BUILD)/finish/final.odb $(FLOW_BUILD)/finish/final_slow.spef \
+    $(FLOW_BUILD)/finish/final_fast.spef flow/mend.tcl eco/common.tcl eco/clock_shapes.py flow/load.tcl flow/settings.tcl \
+    $(FUNC_SDC))
+	@mkdir -p $(FLOW_BUILD)/logs
+	@env $(STAGE_ENV) ECO_IN=$(FLOW_BUILD)/finish ECO_OUT=$(FLOW_BUILD) \
+	  /usr/bin/time -f "mend: %e s, %M kB peak" -o $(FLOW_BUILD)/logs/mend.time \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/mend.tcl > $(FLOW_BUILD)/logs/mend.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/mend.log; rm -f $@; exit 1; }
+	@cat $(FLOW_BUILD)/logs/mend.time $(FLOW_BUILD)/reports/round.txt
+
+$(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
 
 # FINAL TIMING
 # One session per mode, since the two constraint sets can't be swapped in one.

@@ -3,7 +3,9 @@ set ::clock_tree_built 1
 read_stage eco
 
 set block [ord::get_db_block]
-set results $::env(FLOW_BUILD)
+# The finished database goes to finish/, from which the electrical mend (flow/mend.tcl) writes the base's final one.
+set results $::env(FLOW_BUILD)/finish
+file mkdir $results
 
 # FILL
 # Plain fill only. The kit's decap cells break Metal1 spacing next to routed wires.
@@ -12,7 +14,7 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-write_stage final
+write_db $results/final.odb
 
 # DEF AND NETLIST
 write_layout_def $results/final.def

@@ -37,8 +37,8 @@ layers = ["TopMetal1"]
 reason = "timing ECO at 7.0 ns on the signed-off base: only sizes, buffers and moved cells may differ"
 
 # ECO CAP
-# At most 4% of the base's 50,890 standard-cell instances (fill left out) over all rounds.
+# At most 4% of the base's 50,939 standard-cell instances (fill left out) over all rounds.
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_resized + cells_moved"
-max = 2035
+max = 2037
