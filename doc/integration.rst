@@ -10,7 +10,9 @@ Every measured figure below comes from the base's final database (``build/flow/f
 Outline and placement
 ---------------------
 
-The block is an L: a 2:1 rectangle of 3386.88 x 1693.44 um with its northeast quarter (x above 1693.44 um, y above 846.72 um) notched out for the detector front end. The block places no cell, wire or pin in the notch, but the cells along the notch's west edge carry their NWell and pSD 0.24 um into it (to x = 1693.68 um in the final GDS), so the front end must keep its well spacing from that line. The GDS boundary is the whole rectangle.
+The block is an L: a 2:1 rectangle of 3386.88 x 1693.44 um with its northeast quarter (x above 1693.44 um, y above 846.72 um) notched out for the detector front end. No shape of the block's GDS, wells and implants included, lies in the notch, and the GDS boundary (layer 189/4) is the L polygon. The front end may draw up to the notch's edges.
+
+A halo keeps the block's rows back from the notch: 2.88 um from its west edge (rows above y = 842.94 um end at x = 1690.56 um) and 3.78 um from its south edge (rows east of x = 1690.56 um end at y = 842.94 um). It covers the spacings that the kit's rules ask of an unrelated shape at the edge, the largest being 2.2 um from the cells' n-well, which reaches 0.24 um past their outline, to an n-buried layer on another net (*Forssa-CCE specification*, section *Notch halo*). The TopMetal1 straps over the south arm stop at y = 842.94 um. Routed wires keep the router's spacing to the notch on Metal1 to Metal5. The pixel input pins lie on the notch's two edges (table below) and their wires cross the halo; these are where the front end joins the block.
 
 Pins
 ----
@@ -288,7 +290,7 @@ Each revision's views are built into their own folder from its final database:
      - copy of the final GDS
    * - abstract
      - ``forssa_cce.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, its obstructions cut to the L and the L added as the OVERLAP shape (``flow/abstract_l.py``)
    * - timing
      - ``forssa_cce_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``write_timing_model``, one session and one corner per view, with that corner's SPEF
@@ -305,7 +307,7 @@ Each revision's views are built into their own folder from its final database:
      - ``forssa_cce_func.sdc``, ``forssa_cce_shift.sdc``
      - the mode's constraints read on the extracted layout at the revision's period and written out resolved
 
-The abstract blocks Metal1 to TopMetal1 over the whole bounding box, notch included, and has the supply pins on TopMetal1. TopMetal2 is left free. The block's own database also blocks TopMetal2 over the notch, and the view session drops that obstruction before writing, because otherwise the abstract would block TopMetal2 over the whole outline. The LEF has no L outline, so a front end placed in the notch overlaps the block for a placer and a router. The chip must accept that overlap or use a copy of the abstract with the obstructions cut to the L.
+The abstract describes the L. Its ``SIZE`` is the bounding box, as LEF has it, and the L is the macro's ``OVERLAP`` shape, so a placer that reads it lets the front end sit in the notch. Metal1 to TopMetal1 are blocked over the L only, each as two rectangles (the south band below y = 846.72 um and the west arm above it), so the notch is free on every layer for the front end's cells and wires. TopMetal2 is free everywhere. The supply pins are on TopMetal1 and the signal pins where the layout has them, the pixel inputs against the notch's edges. The block's own database blocks TopMetal2 over the notch, and the view session drops that obstruction before writing. ``make views-check`` reads the abstract back (``scripts/check_abstract.py``) and fails on an obstruction or pin in the notch, a missing or wrong OVERLAP shape, or an obstruction on TopMetal2.
 
 The Liberty views are written from a copy of the functional constraints without ``set_driving_cell``, because ``write_timing_model`` would otherwise count the driver's delay into every arc. They hold no derates and no clock uncertainty, so the chip applies its own. Their arcs refer to the clock pins and include the block's clock insertion, so clock to output assumes that the top uses propagated clocks. The typical view uses the kit's typical SRAM Liberty. The kit's fast SRAM Liberty is characterized at -55 C, where the standard cells are at -40 C, and is used as it is. No port arc passes through an SRAM, and SRAM timing inside the block is the kit's Liberty.
 

@@ -5,8 +5,9 @@ Usage: python antenna_strict.py REPORT.lyrdb [--limit 200] [--stand 220]
 The stricter reading is the kit's antenna deck changed as the sign-off tool's closing notes give it (section
 ihp-sg13g2): a driver counts only on the layers where it already joins the gate's net. Its Ant.b_<metal> items are
 gates with their ratio per layer as properties; a gate's reading at a metal is the sum of its ratios from Metal1 up
-to that metal, and its reading is the largest of those. Every gate above --limit is listed; one above --stand, or an
-item of any other rule, fails the check. A report that cannot be read, or an item whose ratios are missing, fails too.
+to that metal, and its reading is the largest of those (a gate drawn as two polygons is listed twice). Every gate
+above --limit is listed; one above --stand, or an item of any other rule, fails the check. A report that cannot be
+read, or an item whose ratios are missing, fails too.
 """
 import argparse
 import re
@@ -73,7 +74,7 @@ for category, found in sorted(others.items()):
     errors += 1
 failing = [gate for gate in above if gate[0] > args.stand]
 worst = max((reading for reading, _ in gates.values()), default=0.0)
-print(f"strict antenna reading: {len(gates)} gates reported, worst {worst:.1f}, {len(above)} above {args.limit:g}, "
+print(f"strict antenna reading: {len(gates)} gate shapes reported, worst {worst:.1f}, {len(above)} above {args.limit:g}, "
       f"{len(failing)} above {args.stand:g}, {sum(len(found) for found in others.values())} items of other rules")
 if failing or errors:
     print("ANTENNA STRICT FAIL")
