@@ -28,21 +28,24 @@ function:
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out $(SIGNOFF_BUILD)/early
 
-# The whole run: the base to GDS, the ECO rounds at 7.0 ns, the own checks on both levels' final databases, the
-# hand-off views of both revisions and their Liberty check, then one sign-off run of the base and one of
-# forssa_cce_eco for each round. Sign-off's verdicts decide.
+# The whole run: the base to GDS, the ECO rounds at 7.0 ns, the own checks on both levels' final databases and GDS
+# (the notch among them), the hand-off views of both revisions with their Liberty and abstract checks, then one
+# sign-off run of the base and one of forssa_cce_eco for each round, beside the stricter antenna reading of both
+# final GDS files. Sign-off's verdicts decide; the own checks and the antenna reading must pass too.
 # RECORD=1 writes the base's and the last round's figures to runs/signoff.csv; RELEASE=1 runs them with the
 # release bars.
 ECO_CONFIG := signoff/forssa_cce_eco.toml
 
 # The runs go side by side, since most of each is the kit's DRC on a few threads. An earlier round's run is a record
 # of that round: the level is signed off by its last round, which starts from whatever the earlier ones left.
-signoff: final gds image eco-rounds
-	@status=0; $(MAKE) --no-print-directory -k checks layout-checks eco-checks || status=1; \
+signoff: final gds image eco-rounds $(STRICT_DECK)
+	@status=0; $(MAKE) --no-print-directory -k checks own-check-cases layout-checks eco-checks || status=1; \
 	$(MAKE) --no-print-directory views views-check || status=1; \
 	$(MAKE) --no-print-directory views views-check VIEW_SOURCE=$(ECO_FINAL) VIEW_PERIOD=$(ECO_PERIOD) \
 	  VIEW_OUT=build/views/eco || status=1; \
 	mkdir -p $(SIGNOFF_BUILD); \
+	$(MAKE) --no-print-directory check-antenna-strict > $(SIGNOFF_BUILD)/antenna_base.log 2>&1 & antenna="$$!"; \
+	$(MAKE) --no-print-directory eco-antenna-strict > $(SIGNOFF_BUILD)/antenna_eco.log 2>&1 & antenna="$$antenna $$!"; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/forssa_cce $(if $(RECORD),--record) $(if $(RELEASE),--release) \
 	  > $(SIGNOFF_BUILD)/forssa_cce.log 2>&1 & pids="$$!"; \
 	for round in $(ECO_ROUNDS); do \
@@ -52,9 +55,10 @@ signoff: final gds image eco-rounds
 	    > $(SIGNOFF_BUILD)/forssa_cce_eco_round_$$round.log 2>&1 & \
 	  if [ $$round = $(ECO_LAST) ]; then pids="$$pids $$!"; else others="$$others $$!"; fi; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	for pid in $$pids $$antenna; do wait $$pid || status=1; done; \
 	for pid in $$others; do wait $$pid; done; \
-	for log in $(SIGNOFF_BUILD)/forssa_cce.log $(foreach round,$(ECO_ROUNDS),$(SIGNOFF_BUILD)/forssa_cce_eco_round_$(round).log); do \
+	for log in $(SIGNOFF_BUILD)/antenna_base.log $(SIGNOFF_BUILD)/antenna_eco.log \
+	  $(SIGNOFF_BUILD)/forssa_cce.log $(foreach round,$(ECO_ROUNDS),$(SIGNOFF_BUILD)/forssa_cce_eco_round_$(round).log); do \
 	  echo "$$log: $$(tail -n 1 $$log)"; done; \
 	exit $$status
 
@@ -91,4 +95,7 @@ help:
 	@echo "make eco-checks     grid, macros and clock wires against the base, utilization and clock arrivals"
 	@echo "make views          hand-off views of one revision (VIEW_SOURCE, VIEW_PERIOD, VIEW_OUT); views-check"
 	@echo "make signoff        both levels to GDS, the own checks and the whole sign-off runs (RECORD=1 to record)"
+	@echo "make own-check-cases  the notch, abstract and antenna checks on their small pass and fail cases (CI)"
+	@echo "make check-notch    no shape of the final GDS in the notch, and the L as its boundary"
+	@echo "make check-antenna-strict  the stricter antenna reading of the final GDS (eco-antenna-strict: the ECO level's)"
 	@echo "make ci             what CI runs"
