@@ -109,7 +109,7 @@ pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
 
 # CHECKS
-run_check = env $(STAGE_ENV) CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SETTINGS=$(1) \
+run_check = env $(STAGE_ENV) CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SETTINGS=$(1) CHECK_CASE=$(3) \
   openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
   status=$$?; grep -v "^\[INFO ODB" $(2); test $$status -eq 0
 
@@ -122,7 +122,17 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	@if $(call run_check,tests/cases/floorplan_bad_settings.tcl,$(FLOW_BUILD)/reports/check_floorplan_bad.txt); then \
 	  echo "check_floorplan passed the bad settings"; exit 1; fi
 
-flow-ci: check-floorplan check-floorplan-bad
+# A row running on to the notch's edge and a cell in the halo, planted into the placed database, must fail it.
+.PHONY: check-floorplan-halo-bad
+check-floorplan-halo-bad: $(FLOW_BUILD)/place.odb
+	@if $(call run_check,flow/settings.tcl,$(FLOW_BUILD)/reports/check_floorplan_halo_bad.txt,tests/cases/floorplan_halo_intruders.tcl); then \
+	  echo "check_floorplan passed a row and a cell in the halo"; exit 1; fi; \
+	grep -q "^MISS notch: row .* reaches into the notch or its halo" $(FLOW_BUILD)/reports/check_floorplan_halo_bad.txt \
+	  && grep -q "^MISS notch: cell .* inside the notch or its halo" $(FLOW_BUILD)/reports/check_floorplan_halo_bad.txt \
+	  || { echo "check_floorplan failed on the planted halo case for another reason"; exit 1; }; \
+	echo "check_floorplan failed on a row and a cell in the halo, as it must"
+
+flow-ci: check-floorplan check-floorplan-bad check-floorplan-halo-bad
 
 # CLOCK TREE TO GDS
 -include flow/backend.mk

@@ -54,6 +54,10 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(CHECK_DB)
+# A planted case (tests/cases) may change the database before it is read.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set micron2 [expr {double($dbu) * $dbu}]
