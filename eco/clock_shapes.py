@@ -12,6 +12,7 @@ block = db.getChip().getBlock()
 nets = 0
 shapes = 0
 squares = 0
+patches = 0
 names = set(sys.argv[3:])
 with open(sys.argv[2], "w") as out:
     for net in block.getNets():
@@ -45,6 +46,42 @@ with open(sys.argv[2], "w") as out:
                         squares += 1
                     out.write(f"{net.getName()} {shape.getTechLayer().getName()} {x0} {y0} {x1} {y1}\n")
                 shapes += 1
-print(f"clock_shapes: {nets} nets, {shapes} shapes, {squares} square boxes")
+        # Patches (the router's minimum-area rectangles) are not path shapes. Each is read from the wire's own
+        # codes, four numbers relative to the last point on the current layer, and written like a segment.
+        wire = net.getWire()
+        rects = []
+        for index in range(wire.length()):
+            if wire.getOpcode(index) & 0x1f == 14:
+                rects.append([wire.getData(index + k) for k in range(4)])
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        point = None
+        used = 0
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = decoder.getPoint()[:2]
+            elif opcode == odb.dbWireDecoder.RECT:
+                dx0, dy0, dx1, dy1 = rects[used]
+                used += 1
+                x0, y0, x1, y1 = point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1
+                if x1 - x0 > y1 - y0:
+                    x0 += (y1 - y0) // 2
+                    x1 -= (y1 - y0) // 2
+                elif y1 - y0 > x1 - x0:
+                    y0 += (x1 - x0) // 2
+                    y1 -= (x1 - x0) // 2
+                else:
+                    squares += 1
+                out.write(f"{net.getName()} {decoder.getLayer().getName()} {x0} {y0} {x1} {y1}\n")
+                shapes += 1
+                patches += 1
+        if used != len(rects):
+            print(f"clock_shapes: {net.getName()} has {len(rects)} patches in its codes and {used} in its decoding")
+            sys.stdout.flush()
+            os._exit(1)
+print(f"clock_shapes: {nets} nets, {shapes} shapes ({patches} patches), {squares} square boxes")
 sys.stdout.flush()
 os._exit(0 if nets and (not names or nets == len(names)) else 1)
