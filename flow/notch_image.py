@@ -1,6 +1,6 @@
-"""Picture of the notch's inner corner in the final GDS, for runs/: wells, implants, Metal1 to TopMetal1, the cells'
-own drawing and the boundary, over a window of 40 x 24 um around the corner (--corner, the specification's by
-default), with the notch's two edges drawn as lines.
+"""Picture of the notch's inner corner in the final GDS, for runs/: n-well, p-select, Metal1 to TopMetal1 and the
+boundary, the cells' own drawing included, over a window of 40 x 24 um around the corner (--corner, the
+specification's by default), with the notch's two edges drawn as rulers.
 
 Usage: python notch_image.py GDS PNG [--corner X Y] [--size W H]
 """
@@ -21,8 +21,6 @@ width = 1200
 layers = [
     ("NWell", "31/0", 0xa3c4e8),
     ("pSD", "14/0", 0xf2c38a),
-    ("Activ", "1/0", 0x5b9b5b),
-    ("GatPoly", "5/0", 0xd03030),
     ("Metal1", "8/0", 0x1f4e9c),
     ("Metal2", "10/0", 0x4a90d9),
     ("Metal3", "30/0", 0x3fae49),
