@@ -154,36 +154,36 @@ Each figure is the clock latency from the port to a register's clock pin, taken 
      - fast, spread (ns)
    * - ``clk``
      - 22 input registers
-     - 2.202
-     - 0.135
-     - 0.898
-     - 0.046
+     - 2.205
+     - 0.101
+     - 0.902
+     - 0.034
    * - ``clk``
      - 28 output registers
-     - 2.104
-     - 0.064
-     - 0.872
-     - 0.021
+     - 2.112
+     - 0.035
+     - 0.875
+     - 0.008
    * - ``clk``
      - all 7,812 registers
-     - 2.220
-     - 0.794
-     - 0.921
-     - 0.325
+     - 2.227
+     - 0.833
+     - 0.923
+     - 0.341
    * - ``ring_clk``
      - 281 input registers
-     - 0.745
-     - 0.049
-     - 0.304
-     - 0.021
+     - 0.744
+     - 0.146
+     - 0.303
+     - 0.062
    * - ``ring_clk``
      - 9 output registers
-     - 0.754
-     - 0.027
-     - 0.309
-     - 0.012
+     - 0.749
+     - 0.013
+     - 0.305
+     - 0.005
 
-The late arrivals alone are about 5% higher. For all ``clk`` registers at slow they run from 2.046 to 2.880 ns (mean 2.331 ns), as the project's clock check (``make layout-checks``) reads them on this database. The table replaces the late arrivals of the routed pass on the timed RTL. On late arrivals the ``clk`` registers now lie 0.16 to 0.18 ns earlier at slow and the ``ring_clk`` registers 0.08 ns later.
+The late arrivals alone are about 5% higher. For all ``clk`` registers at slow they run from 2.063 to 2.938 ns (mean 2.338 ns), as the project's clock check (``make layout-checks``) reads them on this database. Release 1.0's base read 2.046 to 2.880 ns (mean 2.331 ns); its table gave the input registers 2.202 ns (spread 0.135 ns) and the output registers 2.104 ns at slow.
 
 The figures were measured in functional mode, one corner per OpenROAD session, because with both corners loaded some register latencies mix the corners. The slow session was:
 
@@ -215,7 +215,7 @@ The block's supply pins are its TopMetal1 straps, VDD and VSS in pairs. Each str
    * - east (below the notch)
      - 22
      - 14.49 to 22.12
-     - 843.57 (VDD), 839.79 (VSS)
+     - 842.94 (VDD), 839.79 (VSS), below the notch's halo (release 1.0: VDD to 843.57)
 
 Metal5 straps over the SRAMs and the Metal1 rails are internal. TopMetal2 belongs to the chip, and the chip feeds the block where its own TopMetal2 straps cross these pins.
 
@@ -269,7 +269,7 @@ Every flop is a scan flop. ``scan_en`` high shifts and opens every clock gate, a
      - ``ring_clk``
      - 391
 
-The base has 617 buffers and delay cells on the chains. The ECO rounds can add more but keep every flop and its order.
+The base has 627 buffers and delay cells on the chains (617 in release 1.0). The ECO rounds can add more but keep every flop and its order.
 
 Hand-off views
 --------------

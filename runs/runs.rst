@@ -246,3 +246,43 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - 0.975 mm2, 52.89%; 95 cells touched
      - *ECO rounds at 7.0 ns*
+   * - revised base: notch halo, L boundary, SRAM antenna margin, sign-off with the release bars
+     - 2fe198e
+     - sign-off
+     - +0.069 (func, slow)
+     - 0
+     - +0.049 at fast, +0.140 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.974 mm2; FAIL: electrical (2 slew pins, 2 capacitance pins over)
+     - *Layout revision for release 1.1*
+   * - revised base, ECO stage with 30% wire margin (not kept)
+     - working tree
+     - final timing (flow)
+     - -0.007 (func, slow)
+     - -0.007
+     - +0.049 at fast
+     - 0
+     - 0 (router)
+     - 3 fanout pins over
+     - *Layout revision for release 1.1*
+   * - revised base with the electrical mend, sign-off with the release bars
+     - 966315a
+     - sign-off
+     - +0.069 (func, slow)
+     - 0
+     - +0.049 at fast, +0.140 at slow
+     - 0
+     - 0 (kit deck)
+     - PASS, 30 passed
+     - *Layout revision for release 1.1*
+   * - ECO round 2 on it, sign-off with the release bars (development)
+     - 966315a
+     - sign-off
+     - slack check passed; the run was stopped after its routing check, so no figure was written
+     - 0
+     - slack check passed
+     - 0
+     - 1 Metal2 spacing against a clock patch
+     - 73 cells changed in the round; FAIL: routing
+     - *Layout revision for release 1.1*
