@@ -5,7 +5,7 @@ These notes are for the chip team that places twelve ``forssa_cce`` slices. The 
 
 The block ships in two revisions. The base runs ``clk`` at 138 MHz (7.25 ns). The ECO revision, ``forssa_cce_eco``, runs it at 143 MHz (7.0 ns) and is the base's routed database changed by timing ECO rounds that only resize cells and add buffers. Macros, pins, ports, outline, power grid and the whole clock tree (cells, places and clock wires) are frozen in those rounds. Pins, supply pins, scan chains and clock insertion are therefore the same in both revisions, and only the period, the port budgets in ns and the timing views differ. Both revisions keep the cell name ``forssa_cce``, so the chip uses the views of one revision at a time.
 
-Every measured figure below comes from the base's final database (``build/flow/final.odb`` with ``final_slow.spef`` and ``final_fast.spef``), built by the flow of commit 7b8139c. This is the database of the last whole sign-off run (*Whole sign-off runs on the 53% outline*, section *Third whole run*, in the run records), which passed at 138 MHz. The figures were not measured again on the ECO revision's database. Its own checks in the release run (*Release run* in the run records) found its macros, grid and clock wires equal to the base's, its utilization over the L at 52.89% and its SRAM clock leads at 0.613 to 0.746 ns at the slow corner, and its register clock arrivals within 3 ps of the base's (the mean of all ``clk`` registers 2.332 ns against 2.331 ns at slow).
+Every measured figure below comes from release 1.1's base (``build/flow/final.odb`` with ``final_slow.spef`` and ``final_fast.spef``, after the electrical mend), as the release run builds it from a clean checkout (*Release 1.1 run* in the run records), unless it names release 1.0. Pins, ports, budgets, the outline and the grid's pitch are those of release 1.0. The figures were not measured again on the ECO revision's database. Its own checks in the release run found its macros, grid and clock wires equal to the base's, its utilization over the L at 52.89% and its SRAM clock leads at 0.587 to 0.752 ns at the slow corner, and its register clock arrivals within 1 ps of the base's (the mean of all ``clk`` registers 2.337 ns against 2.338 ns at slow, late arrivals).
 
 Outline and placement
 ---------------------
@@ -226,12 +226,12 @@ Feed pitch
 
 The kit's flow platform runs TopMetal2 straps of 2.2 um every 75.6 um. A chip grid that carries twelve slices from the pad ring needs wider straps and room on TopMetal2 for its own wiring. We therefore assume horizontal pairs of 10-um straps every 151.2 um (40 cell rows), with the VDD strap centred at y = 90.72 um, half a pitch above the core's south edge, and its VSS partner 20 um above it. Each TopMetal1 strap is then crossed 11 times in the west half and 5 times in the east half, which gives 352 feed points on each rail. The sign-off configuration lists these points (``make power-sources``, from the grid stage's database), and the drop is judged at them alone.
 
-The pitch sets only the drop along the TopMetal1 straps between two crossings. In the last whole sign-off run the block draws 55.8 mW at the typical corner in the functional workload, 46.5 mA at 1.2 V or 11.2 mA/mm\ :sup:`2` over the 4.149 mm\ :sup:`2` of the L. A strap collects the current of a band 75.6 um wide, 0.85 uA per um of its length, and has 5.25 mOhm/um (0.021 Ohm per square, 4 um wide). Between two crossings P apart the drop is at most i R P\ :sup:`2`/8, which is 13 uV at 151.2 um and 51 uV at 302.4 um. The drop is therefore set by the Metal1 rails and the via stacks under each strap, not by the chip's pitch.
+The pitch sets only the drop along the TopMetal1 straps between two crossings. In the release run the block draws 56.0 mW at the typical corner in the functional workload, 46.6 mA at 1.2 V or 11.2 mA/mm\ :sup:`2` over the 4.149 mm\ :sup:`2` of the L. A strap collects the current of a band 75.6 um wide, 0.85 uA per um of its length, and has 5.25 mOhm/um (0.021 Ohm per square, 4 um wide). Between two crossings P apart the drop is at most i R P\ :sup:`2`/8, which is 13 uV at 151.2 um and 51 uV at 302.4 um. The drop is therefore set by the Metal1 rails and the via stacks under each strap, not by the chip's pitch.
 
 Measured drop
 ~~~~~~~~~~~~~
 
-The static drop was measured by the last whole sign-off run (``signoff run signoff/forssa_cce.toml``) at the typical corner, with ideal supplies at the 352 feed points of each rail and the power of the functional workload.
+The static drop was measured by the release run's sign-off of the base (``signoff run signoff/forssa_cce.toml --release``) at the typical corner, with ideal supplies at the 352 feed points of each rail and the power of the functional workload.
 
 .. list-table::
    :header-rows: 1
@@ -240,13 +240,13 @@ The static drop was measured by the last whole sign-off run (``signoff run signo
      - worst drop
      - where
    * - VDD
-     - 1.72 mV (0.14%)
-     - clock buffer at (1777.88, 321.75) um
+     - 1.00 mV (0.084%)
+     - clock buffer at (1777.88, 314.19) um
    * - VSS
-     - 1.42 mV (0.12%)
-     - clock buffer at (820.76, 801.66) um
+     - 1.00 mV (0.083%)
+     - clock buffer at (1777.88, 310.26) um
 
-Both rails are well inside the block's 1%. The figures are estimates where they concern the SRAMs, which enter as their abstract pins drawing the power of the kit's Liberty, so the drop inside an SRAM is not included. A pitch of 302.4 um was run only on an earlier, smaller outline (VDD 1.73 mV against 1.62 mV at 151.2 um) and not on this database.
+Both rails are well inside the block's 1%. Release 1.0's base read 1.72 mV (VDD) and 1.42 mV (VSS); the cause of the difference was not traced. The figures are estimates where they concern the SRAMs, which enter as their abstract pins drawing the power of the kit's Liberty, so the drop inside an SRAM is not included. A pitch of 302.4 um was run only on an earlier, smaller outline (VDD 1.73 mV against 1.62 mV at 151.2 um) and not on this database.
 
 Test
 ----

@@ -2,12 +2,58 @@ ECO rounds at 7.0 ns
 ====================
 
 The ECO level ``forssa_cce_eco`` brings the base to 143 MHz by scripted rounds on the base's final database
-(``eco/round_1.tcl``, ``eco/round_2.tcl``, run in order by ``make eco-rounds``). On its own extraction at 7.0 ns the
-base reads setup -0.125 ns (TNS -0.481 ns) at the slow corner and hold +0.163 ns (slow) and +0.053 ns (fast), in
-the flow's timing. Every round below ran on 6 threads, the hold tests without an edit on 8.
+(``eco/round_1.tcl``, ``eco/round_2.tcl``, run in order by ``make eco-rounds``). On its own extraction at 7.0 ns release
+1.0's base reads setup -0.125 ns (TNS -0.481 ns) at the slow corner and hold +0.163 ns (slow) and +0.053 ns (fast), in
+the flow's timing. Every round of release 1.0 ran on 6 threads, the hold tests without an edit on 8; release 1.1's
+ran on 8 (section *Release 1.1*).
 
-Rounds
-------
+Release 1.1
+-----------
+
+The same two rounds on release 1.1's base (the revised layout with the notch halo and the electrical mend), in the
+release run of commit bc83d2a on 8 threads (*Release 1.1 run*). The method is release 1.0's with three changes to
+``eco/common.tcl`` and ``eco/clock_shapes.py`` that the new base called for (*Layout revision for release 1.1*): a
+changed cell under a clock net's Metal2 is legalized again with it blocked, the held clock wires include the
+router's minimum-area patches, and a marker against a held clock wire undoes the edit instead of freeing the clock
+net. On its own extraction at 7.0 ns the base reads setup -0.181 ns (TNS -1.992 ns) at slow and hold +0.135 ns
+(slow) and +0.053 ns (fast), in the flow's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - round 1
+     - round 2
+   * - work found by query
+     - setup endpoints under 0.15 ns at slow
+     - no driver over a limit on round 1's extraction; hold endpoints under 0.08 ns at fast
+   * - edits (flow's count)
+     - 21 cells resized
+     - 71 cells added (hold buffers and ``repair_design``'s), 2 resized
+   * - clock Metal2 shapes blocked while legalizing
+     - 5
+     - 40
+   * - nets rerouted in the round
+     - 50
+     - 143
+   * - markers, antennas
+     - 0, 0
+     - 0, 0
+   * - flow's slack after the round (slow setup, fast hold)
+     - +0.179 ns, +0.053 ns
+     - +0.180 ns, +0.066 ns
+   * - sign-off
+     - run without the release bars, not ended when this was written (the kit's extra DRC rules); every check it had ended passed
+     - PASS with the release bars: 31 passed (record 18 of 18)
+
+Sign-off of round 2 with the release bars: func setup +0.183 / +2.020 / +2.498 ns (slow / typical / fast), hold +0.207 / +0.139 / +0.067 ns;
+shift setup +18.487 ns at slow, hold as func; 107 instances touched against the base (71 added,
+23 resized, 13 moved) of the cap of 2,037; power 57.78 mW; IR drop 0.087% (VDD), 0.086% (VSS). Frozen: ports,
+logic, clock tree, pins, outline and TopMetal1 unchanged; ``make eco-checks`` found macros, grid and 2,157 clock
+nets' wires equal to the base's.
+
+Release 1.0's rounds
+--------------------
 
 Both rounds in the release run (commit 8722e58, from the base's final database as rebuilt from a clean
 checkout). Slack is sign-off's, in ns, at slow / typical / fast on the extracted layout; TNS is 0 wherever the

@@ -286,3 +286,33 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 1 Metal2 spacing against a clock patch
      - 73 cells changed in the round; FAIL: routing
      - *Layout revision for release 1.1*
+   * - release 1.1 run, base with the release bars
+     - bc83d2a
+     - sign-off
+     - +0.069 (func, slow)
+     - 0
+     - +0.049 at fast, +0.140 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.974 mm2, 52.86%; PASS, 30 passed
+     - *Release 1.1 run*
+   * - release 1.1 run, ECO round 1
+     - bc83d2a
+     - sign-off
+     - +0.179 (flow's final timing, func, slow, 7.0 ns)
+     - 0
+     - +0.053 at fast (flow)
+     - 0
+     - 0 (kit deck)
+     - 21 cells touched in the round; sign-off run not ended when recorded
+     - *Release 1.1 run*
+   * - release 1.1 run, ECO round 2 with the release bars
+     - bc83d2a
+     - sign-off
+     - +0.183 (func, slow, 7.0 ns)
+     - 0
+     - +0.067 at fast, +0.207 at slow
+     - 0
+     - 0 (kit deck)
+     - 0.975 mm2, 52.89%; 107 cells touched; PASS, 31 passed
+     - *Release 1.1 run*

@@ -4,41 +4,44 @@ Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in
 
 <img src="runs/final.png" alt="Routed forssa_cce: Metal2 to TopMetal2 of the final GDS" width="560">
 
-## Release 1.0
+## Release 1.1
 
-This README is that of release 1.0. Its figures come from the release run in a clean checkout: the base's stages built from an empty build folder at commit 65fd5f4 and found up to date by content, and the ECO rounds, hand-off views, own checks and sign-off runs of both levels at commit 8722e58 (`runs/release.rst`). The release notes are in `doc/release.rst`.
+This README is that of release 1.1. The release commit adds only records, documents and pictures to commit bc83d2a, and its figures come from one uninterrupted `make signoff RELEASE=1` in a clean checkout of commit bc83d2a with an empty build folder, on 8 threads (`runs/release_1_1.rst`). The release notes are in `doc/release.rst`.
+
+Release 1.1 keeps the RTL and the outline of release 1.0 and revises the base's layout so that the notch is the detector front end's alone: a halo keeps every row 2.88 um from the notch's west edge and 3.78 um from its south edge, no shape of either revision's GDS lies in the notch, the GDS boundary is the L, and the abstract blocks its layers over the L only and gives the L as its OVERLAP shape. Nets that end on SRAM inputs get a 30% antenna margin, and the stricter antenna reading finds no gate above 220 on either GDS. The base gained a last stage that mends the electrical limits after its ECO stage's reroute, and the ECO rounds now hold the clock wires with their patches and keep changed cells from under clock Metal2 (`runs/layout_revision.rst`).
 
 ## Targets and results
 
-Both revisions are timed in both modes at the slow, typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty (0.2 ns setup, 0.05 ns hold). The base's figures are those of its sign-off run from a clean checkout (`runs/clean_rebuild.rst`), the ECO revision's those of the release run's last round (`runs/eco_rounds.rst`). The RTL is frozen at commit d3e79eb.
+Both revisions are timed in both modes at the slow, typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty (0.2 ns setup, 0.05 ns hold). Every figure is from the release run; release 1.0's are in `doc/release.rst`. The RTL is frozen at commit d3e79eb.
 
 | target | specification | base, 138 MHz | ECO revision, 143 MHz |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS forssa_cce: 30 passed` | `SIGNOFF PASS forssa_cce_eco: 31 passed; not applicable: rebuilt, levels, faults` (release bars) |
-| core clock, setup | 138 MHz (7.25 ns); 143 MHz (7.0 ns) after the ECO | func +0.126 ns at slow, +2.138 ns at typical, +2.620 ns at fast; TNS 0 | func +0.162 ns at slow, +2.013 ns at typical, +2.495 ns at fast, at 7.0 ns; TNS 0 (from -0.125 ns, TNS -0.481 ns, on the base at 7.0 ns) |
-| hold | no violation | func +0.168, +0.113, +0.045 ns (slow, typical, fast); shift +0.169, +0.113, +0.045 ns | func +0.238, +0.146, +0.068 ns; shift +0.238, +0.146, +0.068 ns |
-| scan shift (25 MHz) | no violation | setup +18.643 ns at slow | setup +18.643 ns at slow |
-| ECO rounds | at most 4% of the base's standard cells touched, function, macros, pins, grid and clock tree frozen | not applicable | two rounds: 95 instances touched (67 added, 19 resized, 9 moved) of a cap of 2,035; 239 nets rerouted against the base; sign-off `frozen` passes (ports, logic, clock tree, pins, outline, TopMetal1) and `make eco-checks` finds macros, grid and clock wires unchanged |
-| slew, capacitance, fanout | Liberty limits | no pin over at any corner or mode | no pin over (round 1 alone left 2 slew pins over; round 2 mends them) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS forssa_cce: 30 passed` | `SIGNOFF PASS forssa_cce_eco: 31 passed; not applicable: rebuilt, levels, faults` |
+| core clock, setup | 138 MHz (7.25 ns); 143 MHz (7.0 ns) after the ECO | func +0.069 ns at slow, +2.141 ns at typical, +2.620 ns at fast; TNS 0 | func +0.183 ns at slow, +2.020 ns at typical, +2.498 ns at fast, at 7.0 ns; TNS 0 (from -0.181 ns, TNS -1.992 ns, on the base at 7.0 ns in the flow's timing) |
+| hold | no violation | func +0.140, +0.093, +0.049 ns (slow, typical, fast); shift the same | func +0.207, +0.139, +0.067 ns; shift the same |
+| scan shift (25 MHz) | no violation | setup +18.486 ns at slow | setup +18.487 ns at slow |
+| ECO rounds | at most 4% of the base's standard cells touched, function, macros, pins, grid and clock tree frozen | not applicable | two rounds: 107 instances touched (71 added, 23 resized, 13 moved) of a cap of 2,037; sign-off `frozen` passes (ports, logic, clock tree, pins, outline, TopMetal1) and `make eco-checks` finds macros, grid and clock wires unchanged |
+| slew, capacitance, fanout | Liberty limits | no pin over at any corner or mode (after the mend: 3 drivers buffered) | no pin over |
 | throughput | 1000 pixels per 1000 cycles per beamlet | 1000 (bench `workload`) | same RTL |
 | row latency | at most 17 cycles, fixed | 16 on every row | same RTL |
-| size | about 31,000 cells, 14 SRAMs | 39,611 cells without synthesis buffers, 8,203 flops, 14 SRAMs (`make synth`); 50,890 cells in the final database, fill left out | 50,958 cells, fill left out |
-| utilization | 53% over the L, fixed at RTL freeze | 52.86% (`make layout-checks`) | 52.89% |
-| outline | 2:1, northeast quarter notched, at most 5,735,480 um2 | die 3386.88 x 1693.44 um (5,735,478 um2), notch from (1693.44, 846.72) | same (frozen) |
-| SRAM clock lead | 0.5 to 0.8 ns before the registers at slow | 0.582 to 0.746 ns, all 14 (`make layout-checks`) | same tree (frozen); 0.613 to 0.746 ns |
-| global-route overflow, router markers | none | 0, 0 (routing stage and ECO stage) | 0, 0 in each round |
-| static IR drop | within 3% per rail | VDD 0.14%, VSS 0.12% at 352 feed points per rail | VDD 0.15%, VSS 0.12% |
+| size | about 31,000 cells, 14 SRAMs | 39,611 cells without synthesis buffers, 8,203 flops, 14 SRAMs (`make synth`); 50,942 cells in the final database, fill left out | 51,013 cells, fill left out |
+| utilization | 53% over the L, fixed at RTL freeze | 52.86% (`make layout-checks`; release 1.0: 52.86%) | 52.89% |
+| outline | 2:1, northeast quarter notched, at most 5,735,480 um2 | die 3386.88 x 1693.44 um (5,735,478 um2), notch from (1693.44, 846.72); rows 2.88 um and 3.78 um short of the notch's edges; GDS boundary and abstract are the L; no GDS shape in the notch (`make check-notch`) | same (frozen); no GDS shape in the notch |
+| antennas | ratio 200 (the stricter reading: none above 220) | flow and sign-off: 0 nets over; stricter reading: worst gate 200.5 (a standard cell), none above 220 (release 1.0: 258.2 in an SRAM) | 0 nets over; stricter reading: worst 200.5, none above 220 |
+| SRAM clock lead | 0.5 to 0.8 ns before the registers at slow | 0.585 to 0.752 ns, all 14 (`make layout-checks`) | same tree (frozen); 0.587 to 0.752 ns |
+| global-route overflow, router markers | none | 0, 0 (routing, ECO and mend stages) | 0, 0 in each round |
+| static IR drop | within 3% per rail | VDD 0.084%, VSS 0.083% at 352 feed points per rail | VDD 0.087%, VSS 0.086% |
 | DRC, LVS (kit decks) | clean | DRC 0 markers, LVS passes (SRAMs as the kit's black boxes); density rules not run | DRC 0 markers, LVS passes (SRAMs as black boxes); density rules not run |
 | function checks | bench, coverage 90%, mutants | bench 16 of 16; lines 99.6%, branches 99.1%; mutants 29 of 30 and 18 of 20 | same |
 | crossings | every crossing listed | 10 of 10 | same |
-| power | reported | 55.8 mW at typical in the functional workload | 57.6 mW at typical, clock at 7.0 ns |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; Liberty within 1.1 ps of the block's own timing (`make views-check`) | `make views VIEW_SOURCE=build/eco/round_2 VIEW_PERIOD=7.0 VIEW_OUT=build/views/eco`; Liberty within 1.1 ps |
+| power | reported | 55.95 mW at typical in the functional workload | 57.78 mW at typical, clock at 7.0 ns |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; Liberty within 1.2 ps of the block's own timing, abstract of the L (`make views-check`) | `make views VIEW_SOURCE=build/eco/round_2 VIEW_PERIOD=7.0 VIEW_OUT=build/views/eco`; Liberty within 1.2 ps, abstract of the L |
 
 ## Status
 
-- Closed: both revisions are signed off with the release bars in the release run (`SIGNOFF PASS forssa_cce: 30 passed`, `SIGNOFF PASS forssa_cce_eco: 31 passed`). The base rebuilds from a clean checkout to databases identical to the signed-off ones (`runs/clean_rebuild.rst`). The ECO rounds (`eco/round_1.tcl`, `eco/round_2.tcl`) run on the base's final database as `make` rebuilds it, hold the clock nets' wires while the router runs, and reroute only the nets of cells they add, resize or move (`runs/eco_rounds.rst`). `signoff/pending` is empty. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
-- Own checks beside sign-off, each seen to fail on its bad case: four-state reset, scan shift through every chain, floorplan and scan targets, utilization over the L, clock arrivals and SRAM leads, the ECO level's grid, macros and clock wires against the base (`scripts/check_frozen.py`), and the Liberty views against the block's own timing (`scripts/check_views.tcl`).
-- Open: the stricter antenna reading of the base's GDS (the kit's deck counting no driver) flags one gate inside beamlet 1's s0_even SRAM at a ratio of 258.2 and two more at 201.9 and 209.7, behind SRAM input pins that the block's nets drive; the flow's check and the kit's deck pass them, and the base was not changed for it (`runs/antenna_trace.rst`). The kit's density rules were not run, since the block has no metal fill of its own. The base's ECO stage still routes the whole design again; the cause of its old DRT-1010 failure is not proven (`runs/eco_rounds.rst`).
+- Closed: both revisions are signed off with the release bars in one uninterrupted release run from a clean checkout (`SIGNOFF PASS forssa_cce: 30 passed`, `SIGNOFF PASS forssa_cce_eco: 31 passed; not applicable: rebuilt, levels, faults`; `runs/release_1_1.rst`). The base's rows stop at the notch's halo, no shape of either GDS lies in the notch, the GDS boundary and the abstract are the L, and the stricter antenna reading finds no gate above 220 on either GDS. `signoff/pending` is empty. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
+- Own checks beside sign-off, each seen to fail on its bad case: four-state reset, scan shift through every chain, floorplan and scan targets with the halo as a keep-out, utilization over the L, clock arrivals and SRAM leads, no GDS shape in the notch and the L as its boundary (`scripts/check_notch_gds.py`; seen failing on release 1.0's GDS too), the abstract against the L (`scripts/check_abstract.py`; and on release 1.0's abstract), the stricter antenna reading (`scripts/antenna_strict.py`; and on release 1.0's GDS), the ECO level's grid, macros and clock wires against the base (`scripts/check_frozen.py`), and the Liberty views against the block's own timing (`scripts/check_views.tcl`).
+- Open: the kit's density rules were not run, since the block has no metal fill of its own. DRC and LVS take the SRAMs as black boxes, and the antenna margin on SRAM inputs rests on the stricter reading, since the SRAMs' real gate areas are not given. The base's ECO stage still routes the whole design again, which is why the mend stage follows it; the cause of its old DRT-1010 failure is not proven (`runs/eco_rounds.rst`). The ECO rounds' undo of an edit blocked by a held clock wire has not been seen to finish a round (`runs/layout_revision.rst`).
 - RTL freeze: the RTL is frozen at commit d3e79eb and the outline with it (*Forssa-CCE specification*, section *Outline*). The floorplan script holds the outline as fixed figures and stops on a netlist that outgrows it.
 
 ## Layout of the repository
@@ -61,6 +64,6 @@ The flow needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `re
 
 ## Test command
 
-`bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input case, and the four-state reset and scan shift checks with theirs. It ends with a line `N passed, M failed`.
+`bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases (bad settings, and a row and a cell planted in the notch halo), the four-state reset and scan shift checks with theirs, and the notch, abstract and stricter-antenna checks on their small passing and failing cases (`make own-check-cases`). It ends with a line `N passed, M failed`.
 
-Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks`, `make image` (picture of the final GDS), `make eco-rounds`, `make eco-checks`, `make views` (one revision's hand-off views; `VIEW_SOURCE`, `VIEW_PERIOD`, `VIEW_OUT`) and `make views-check`, `make signoff` (both levels to GDS, the rounds, the views, the own checks and the whole sign-off runs, about four hours on 6 threads from an empty build folder; `RECORD=1` records `runs/signoff.csv`, `RELEASE=1` applies the release bars), `make help`.
+Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks` (utilization, clock arrivals and the notch on the final GDS), `make image` (pictures of the final GDS and of the notch's inner corner), `make check-antenna-strict` (the stricter antenna reading of the base's GDS; `make eco-antenna-strict` for the ECO revision's), `make eco-rounds`, `make eco-checks`, `make views` (one revision's hand-off views; `VIEW_SOURCE`, `VIEW_PERIOD`, `VIEW_OUT`) and `make views-check` (Liberty against the layout, and the abstract against the L), `make signoff` (both levels to GDS, the rounds, the views, the own checks, the antenna readings and the whole sign-off runs, about two and a half hours on 8 threads from an empty build folder; `RECORD=1` records `runs/signoff.csv`, `RELEASE=1` applies the release bars), `make help`.
