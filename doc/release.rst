@@ -41,13 +41,13 @@ Runs behind it
 --------------
 
 The release run (*Release 1.1 run* in the run records) was one uninterrupted ``make signoff RELEASE=1`` in a clean
-clone of commit bc83d2a with an empty build folder, on 8 threads, whose two sign-off runs with the release bars and both antenna readings had ended 2 h 20 min after the start. It built the base to GDS, ran the
+clone of commit bc83d2a with an empty build folder, on 8 threads, which exited 0 after 9,966 s. It built the base to GDS, ran the
 electrical mend and the two ECO rounds, the own checks of both levels, the hand-off views of both revisions with
 their Liberty and abstract checks, the stricter antenna reading of both final GDS files, and the sign-off runs:
 
 - ``signoff run signoff/forssa_cce.toml --release``: SIGNOFF PASS, 30 passed (record 17 of 17).
 - ``signoff run signoff/forssa_cce_eco.toml -D round=2 --release``: SIGNOFF PASS, 31 passed (record 18 of 18, frozen 6 of 6, 107 instances touched of the cap of 2,037).
-- ``signoff run signoff/forssa_cce_eco.toml -D round=1``, the record of the first round: the run of round 1, without the release bars, was still in the kit's extra DRC rules (which only a run without the release bars includes) when this record was written, 37 minutes after it started; every check that it had ended passed, lvs included.
+- ``signoff run signoff/forssa_cce_eco.toml -D round=1``, the record of the first round: SIGNOFF FAIL, 30 passed, on the record alone (its 32 instances touched against the last round's 107).
 
 The figures in ``runs/signoff.csv`` come from ``--record`` runs with ``--only`` on the development databases of
 the same commits' flow, before the release run, since a release run compares with the record and cannot write it.

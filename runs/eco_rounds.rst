@@ -43,7 +43,7 @@ net. On its own extraction at 7.0 ns the base reads setup -0.181 ns (TNS -1.992 
      - +0.179 ns, +0.053 ns
      - +0.180 ns, +0.066 ns
    * - sign-off
-     - run without the release bars, not ended when this was written (the kit's extra DRC rules); every check it had ended passed
+     - FAIL on the record alone (32 instances touched against the last round's 107); every other check passed, the kit's extra DRC rules included; func setup +0.183 ns, hold +0.049 ns
      - PASS with the release bars: 31 passed (record 18 of 18)
 
 Sign-off of round 2 with the release bars: func setup +0.183 / +2.020 / +2.498 ns (slow / typical / fast), hold +0.207 / +0.139 / +0.067 ns;

@@ -9,17 +9,17 @@ sign-off runs of the base and of both rounds, and the stricter antenna reading o
 
 .. code-block:: text
 
-   start of make signoff RELEASE=1 (clean clone of bc83d2a, empty build folder)   11:11 UTC
-   SIGNOFF PASS forssa_cce: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS forssa_cce_eco: 31 passed; not applicable: rebuilt, levels, faults      (round 2, --release)
-   ANTENNA STRICT PASS                                                                  (base GDS)
-   ANTENNA STRICT PASS                                                                  (ECO GDS, round 2)
-   own checks, views and their checks: every one passed, and every bad case failed   (see below)
+   build/signoff/antenna_base.log: ANTENNA STRICT PASS
+   build/signoff/antenna_eco.log: ANTENNA STRICT PASS
+   build/signoff/forssa_cce.log: SIGNOFF PASS forssa_cce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   build/signoff/forssa_cce_eco_round_1.log: SIGNOFF FAIL forssa_cce_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   build/signoff/forssa_cce_eco_round_2.log: SIGNOFF PASS forssa_cce_eco: 31 passed; not applicable: rebuilt, levels, faults
+   exit 0 after 9966 s
 
-``make signoff`` ends after its last sign-off run, that of round 1, which runs without the release bars and
-therefore includes the kit's extra DRC rules; that run had not ended when this record was written, so the run's
-exit status and total time are not given here. The exit status depends only on the base's run, the last round's
-run, the own checks, the views' checks and the two antenna readings, all of which had passed.
+The last lines of ``make signoff``, and the exit status with the wall time from its start (11:11 UTC). The run of
+round 1, without the release bars, is the record of that round: it also runs the kit's extra DRC rules and ended
+last. Its only failure is the record, which compares its figures with the last round's row (below). The exit status
+depends on the base's run, the last round's run, the own checks, the views' checks and the two antenna readings.
 
 Stages
 ------
@@ -100,7 +100,7 @@ ECO level, 143 MHz
 
 ``signoff run signoff/forssa_cce_eco.toml -D round=2 --release``: ``SIGNOFF PASS forssa_cce_eco: 31 passed; not applicable: rebuilt, levels, faults`` (record 18 of 18, frozen 6 of 6, goals 4 of 4)
 
-``signoff run signoff/forssa_cce_eco.toml -D round=1``, the record of the first round: the run of round 1, without the release bars, was still in the kit's extra DRC rules (which only a run without the release bars includes) when this record was written, 37 minutes after it started; every check that it had ended passed, lvs included.
+``signoff run signoff/forssa_cce_eco.toml -D round=1``, the record of the first round: ``SIGNOFF FAIL forssa_cce_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults``: every check passed, the kit's extra DRC rules included, and only the record failed, since it compares round 1's 32 instances touched (21 resized, 11 of them also moved) with the last round's 107; func setup +0.183 / +2.020 / +2.498 ns, hold +0.140 / +0.093 / +0.049 ns.
 
 .. list-table::
    :header-rows: 1

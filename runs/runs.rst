@@ -299,12 +299,12 @@ One row per run that decided something. Slack is the worst setup slack at the sl
    * - release 1.1 run, ECO round 1
      - bc83d2a
      - sign-off
-     - +0.179 (flow's final timing, func, slow, 7.0 ns)
+     - +0.183 (func, slow, 7.0 ns)
      - 0
-     - +0.053 at fast (flow)
+     - +0.049 at fast, +0.140 at slow
      - 0
      - 0 (kit deck)
-     - 21 cells touched in the round; sign-off run not ended when recorded
+     - 32 cells touched; FAIL: record only (compared with round 2's row)
      - *Release 1.1 run*
    * - release 1.1 run, ECO round 2 with the release bars
      - bc83d2a

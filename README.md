@@ -66,4 +66,4 @@ The flow needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `re
 
 `bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases (bad settings, and a row and a cell planted in the notch halo), the four-state reset and scan shift checks with theirs, and the notch, abstract and stricter-antenna checks on their small passing and failing cases (`make own-check-cases`). It ends with a line `N passed, M failed`.
 
-Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks` (utilization, clock arrivals and the notch on the final GDS), `make image` (pictures of the final GDS and of the notch's inner corner), `make check-antenna-strict` (the stricter antenna reading of the base's GDS; `make eco-antenna-strict` for the ECO revision's), `make eco-rounds`, `make eco-checks`, `make views` (one revision's hand-off views; `VIEW_SOURCE`, `VIEW_PERIOD`, `VIEW_OUT`) and `make views-check` (Liberty against the layout, and the abstract against the L), `make signoff` (both levels to GDS, the rounds, the views, the own checks, the antenna readings and the whole sign-off runs, about two and a half hours on 8 threads from an empty build folder; `RECORD=1` records `runs/signoff.csv`, `RELEASE=1` applies the release bars), `make help`.
+Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks` (utilization, clock arrivals and the notch on the final GDS), `make image` (pictures of the final GDS and of the notch's inner corner), `make check-antenna-strict` (the stricter antenna reading of the base's GDS; `make eco-antenna-strict` for the ECO revision's), `make eco-rounds`, `make eco-checks`, `make views` (one revision's hand-off views; `VIEW_SOURCE`, `VIEW_PERIOD`, `VIEW_OUT`) and `make views-check` (Liberty against the layout, and the abstract against the L), `make signoff` (both levels to GDS, the rounds, the views, the own checks, the antenna readings and the whole sign-off runs, 9,966 s (2 h 46 min) on 8 threads from an empty build folder in the release run; `RECORD=1` records `runs/signoff.csv`, `RELEASE=1` applies the release bars), `make help`.
