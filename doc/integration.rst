@@ -5,7 +5,7 @@ These notes are for the chip team that places twelve ``forssa_cce`` slices. The 
 
 The block ships in two revisions. The base runs ``clk`` at 138 MHz (7.25 ns). The ECO revision, ``forssa_cce_eco``, runs it at 143 MHz (7.0 ns) and is the base's routed database changed by timing ECO rounds that only resize cells and add buffers. Macros, pins, ports, outline, power grid and the whole clock tree (cells, places and clock wires) are frozen in those rounds. Pins, supply pins, scan chains and clock insertion are therefore the same in both revisions, and only the period, the port budgets in ns and the timing views differ. Both revisions keep the cell name ``forssa_cce``, so the chip uses the views of one revision at a time.
 
-Every measured figure below comes from release 1.1's base (``build/flow/final.odb`` with ``final_slow.spef`` and ``final_fast.spef``, after the electrical mend), as its release run built it from a clean checkout (*Release 1.1 run* in the run records), unless it names release 1.2 or release 1.0. Release 1.2 changed the base's layout (decap, spares, the antenna margin, an incremental ECO stage) but not its pins, ports, budgets, outline or grid, and the figures of *Decap and spare cells*, *Measured drop* and the physical netlist are release 1.2's, from its development run (*Release 1.2* in the run records). Pin positions, strap ends and clock insertion were not measured again on release 1.2's database. The ECO revision's own checks in release 1.2's development run found its macros, grid, clock wires, spares and decap equal to the base's, its utilization over the L at 52.95% and its SRAM clock leads within 0.5 to 0.8 ns.
+Pins, supply straps, port wires, scan chains and clock insertion were measured on release 1.2's final databases of both revisions (revision A0) by ``make integration-figures INTEGRATION_REVISIONS="a0_base a0_eco"``: the base's ``build/flow/final.odb`` and the ECO revision's ``build/eco/round_2/final.odb``, each with the ``final_slow.spef`` and ``final_fast.spef`` beside it and at its own period. These databases are byte-identical to those of release 1.2's release run (*Release 1.2* in the run records). The target writes one report per revision to ``build/integration/<revision>.txt`` and a table of both to ``build/integration/summary.txt``, and fails on a revision whose database is missing. The figures of *Decap and spare cells*, *Measured drop* and the physical netlist are release 1.2's, from its development run. Other figures come from release 1.1's base as its release run built it (*Release 1.1 run* in the run records), where they say so, since release 1.2 changed the base's layout (decap, spares, the antenna margin, an incremental ECO stage) but not its pins, ports, budgets, outline or grid. The ECO revision's own checks in release 1.2's development run found its macros, grid, clock wires, spares and decap equal to the base's, its utilization over the L at 52.95% and its SRAM clock leads within 0.5 to 0.8 ns.
 
 Outline and placement
 ---------------------
@@ -53,7 +53,7 @@ Signal pins are 0.3 um wide and 1.2 um deep, placed inside the outline against t
      - x 864.96 to 1707.36
      - 21.60
 
-The table was read from the final database by ``scripts/report_ports.tcl`` (see *Clock insertion* for the command), which lists every pin with its edge, layer and position.
+The table is the same on both revisions. ``make integration-figures`` reads it from the final database with ``scripts/report_ports.tcl``, which lists every pin with its edge, layer and position.
 
 Clocks and resets
 -----------------
@@ -154,52 +154,45 @@ Each figure is the clock latency from the port to a register's clock pin, taken 
      - fast, spread (ns)
    * - ``clk``
      - 22 input registers
-     - 2.205
-     - 0.101
-     - 0.902
-     - 0.034
+     - 2.177
+     - 0.140
+     - 0.896
+     - 0.046
    * - ``clk``
      - 28 output registers
-     - 2.112
-     - 0.035
-     - 0.875
-     - 0.008
+     - 2.324
+     - 0.088
+     - 0.957
+     - 0.030
    * - ``clk``
-     - all 7,812 registers
-     - 2.227
-     - 0.833
-     - 0.923
-     - 0.341
+     - all 7,958 registers
+     - 2.256
+     - 1.003
+     - 0.936
+     - 0.431
    * - ``ring_clk``
      - 281 input registers
-     - 0.744
-     - 0.146
-     - 0.303
-     - 0.062
+     - 0.741
+     - 0.136
+     - 0.301
+     - 0.058
    * - ``ring_clk``
      - 9 output registers
-     - 0.749
-     - 0.013
-     - 0.305
-     - 0.005
+     - 0.745
+     - 0.007
+     - 0.303
+     - 0.002
 
-The late arrivals alone are about 5% higher. For all ``clk`` registers at slow they run from 2.063 to 2.938 ns (mean 2.338 ns), as the project's clock check (``make layout-checks``) reads them on this database. Release 1.0's base read 2.046 to 2.880 ns (mean 2.331 ns); its table gave the input registers 2.202 ns (spread 0.135 ns) and the output registers 2.104 ns at slow.
+The table is the base's. The ECO revision keeps the clock cells and wires, and on its own extraction every figure is within 0.002 ns of the base's (input registers at slow 2.178 ns, spread 0.142 ns). The ``clk`` registers include the 146 spare flops, which are leaves of the tree.
 
-The figures were measured in functional mode, one corner per OpenROAD session, because with both corners loaded some register latencies mix the corners. The slow session was:
+The late arrivals alone are about 5% higher. For all ``clk`` registers at slow they run from 2.034 to 3.088 ns (mean 2.369 ns). Release 1.1's base, before the tree was built with the spare flops among its leaves, read 2.063 to 2.938 ns (mean 2.338 ns), and its table gave the input registers 2.205 ns (spread 0.101 ns) and the output registers 2.112 ns (spread 0.035 ns) at slow. The output registers therefore sit 0.21 ns later in release 1.2, and this was not traced further.
 
-::
-
-    env REPORT_CORNER=slow REPORT_LIB_FILES="$SLOW_LIB_FILES" REPORT_DB=build/flow/final.odb \
-      REPORT_SPEF=build/flow/final_slow.spef FUNC_SDC=constraints/forssa_cce_func.sdc \
-      REPORT_FILE=build/integration/ports_slow.txt \
-      openroad -no_init -no_splash -threads 4 -exit scripts/report_ports.tcl
-
-``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` are the Liberty lists of the flow's stages (``STAGE_ENV`` in ``flow/flow.mk``). The fast session uses ``final_fast.spef``. The ECO revision keeps the clock cells and wires, so the figures stand for it, but its clock nets were not extracted and timed here. Coupling to rerouted neighbours can move them slightly.
+The figures were measured in functional mode, one corner per OpenROAD session, because with both corners loaded some register latencies mix the corners. ``make integration-figures`` runs ``scripts/report_ports.tcl`` on each revision's final database, once with the slow Liberty and ``final_slow.spef`` and once with the fast ones, at the revision's period. Its list of revisions is ``INTEGRATION_REVISIONS``, by default ``a0_base a0_eco a1_base a1_eco``.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS in pairs. Each strap is 4 um wide, and the VDD strap lies 4 um east of its VSS partner. The pairs repeat every 75.6 um, from the VSS strap at x = 41.84 um to the VDD strap at x = 3300.64 um (left edges, read from the final database by ``scripts/report_ports.tcl``).
+The block's supply pins are its TopMetal1 straps, VDD and VSS in pairs. Each strap is 4 um wide, and the VDD strap lies 4 um east of its VSS partner. The pairs repeat every 75.6 um, from the VSS strap at x = 41.84 um to the VDD strap at x = 3300.64 um (left edges, the same on both revisions).
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +244,7 @@ Both rails are well inside the block's 1%. Release 1.0's base read 1.72 mV (VDD)
 Test
 ----
 
-Every flop is a scan flop. ``scan_en`` high shifts and opens every clock gate, and shift runs at 25 MHz on both clocks. ``scripts/report_ports.tcl`` follows every chain on the final database from ``scan_in[i]`` through its buffers to ``scan_out[i]``, and fails on a broken chain or a flop outside every chain. All 8,203 scan flops are in exactly one chain, and no chain contains an inverter (release 1.1). In release 1.2 the 146 spare flops stand outside the chains, and the report counts them apart.
+Every flop is a scan flop. ``scan_en`` high shifts and opens every clock gate, and shift runs at 25 MHz on both clocks. ``scripts/report_ports.tcl`` follows every chain on the final database from ``scan_in[i]`` through its buffers to ``scan_out[i]``, and fails on a broken chain or a flop outside every chain. On both revisions all 8,203 scan flops are in exactly one chain and no chain contains an inverter. The 146 spare flops stand outside the chains, and the report counts them apart.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +262,7 @@ Every flop is a scan flop. ``scan_en`` high shifts and opens every clock gate, a
      - ``ring_clk``
      - 391
 
-The base has 627 buffers and delay cells on the chains (617 in release 1.0). The ECO rounds can add more but keep every flop and its order.
+The base has 619 buffers and delay cells on the chains (627 in release 1.1, 617 in release 1.0), and the ECO revision 707. The ECO rounds keep every flop and its order.
 
 Hand-off views
 --------------
@@ -320,13 +313,14 @@ What the chip must add
 
 - Metal fill. The block contains filler cells but no metal fill, and the kit's density rules were not run on it. The chip's fill and density check must cover the block. The block's parasitics and timing include no fill.
 - TopMetal2 straps. The block has no TopMetal2 of its own. The chip's straps feed it through TopVia2 where they cross the TopMetal1 supply pins. The drop was measured with crossings every 151.2 um, and a coarser pitch is covered only by the calculation in *Feed pitch*.
-- Antenna care at the edge. Every input port drives one buffer or delay cell (``clk`` two) and no diode. The block's own wire from the pin to that cell is at most 27 um, except ``clk`` (76 um to two ``sg13g2_buf_16``) and ``ring_clk`` (592 um on Metal2 and Metal3 to one ``sg13g2_buf_16``). A long chip wire into an input pin adds to that gate's antenna ratio, so the chip must check its antenna rules with the block's GDS in place and add a diode or a layer jump near the pin where needed. The lengths are the detailed routes of the final database, listed by ``scripts/report_ports.tcl``. The block's antenna check did not see any chip wire.
+- Antenna care at the edge. Every input port drives one buffer or delay cell (``clk`` two) and no diode. The block's own wire from the pin to that cell is at most 27 um (``test_mode``, 26.8 um), except ``clk`` (70 um to two ``sg13g2_buf_16``) and ``ring_clk`` (572 um to one ``sg13g2_buf_16``), on both revisions. A long chip wire into an input pin adds to that gate's antenna ratio, so the chip must check its antenna rules with the block's GDS in place and add a diode or a layer jump near the pin where needed. The lengths are the detailed routes of the final database, listed by ``scripts/report_ports.tcl``. The block's antenna check did not see any chip wire.
 - Checks with the SRAMs' layout. The block's DRC and LVS passed with the SRAMs as the kit's black boxes, so only the chip's DRC and LVS will see the SRAMs' inside.
 
 Not measured
 ------------
 
-- On the ECO revision's database only the release run's own checks and the Liberty check ran; the pin, strap, scan and clock-insertion reports above were not run on it. Its drop is sign-off's (*ECO rounds at 7.0 ns* in the run records).
+- Static drop on the ECO revision other than sign-off's (*ECO rounds at 7.0 ns* in the run records).
+- Revision A1, the metal fix, until its databases exist (``make integration-figures`` with the default list of revisions).
 - Clock insertion at the typical corner and in scan shift.
 - The Liberty views' arcs at the ring, scan and test ports, which the views check does not compare.
 - Static drop at a feed pitch of 302.4 um on this outline.

@@ -48,6 +48,8 @@ proc read_start {} {
   }
   record_slack start
 
+  # Restored nets of an earlier run in this folder must not be held by the antenna session.
+  file delete {*}[glob -nocomplain $::eco_out/held_shapes_*.txt]
   exec openroad -python -no_init -no_splash eco/clock_shapes.py $::eco_in/final.odb $::eco_out/clock_shapes.txt \
     >& $::reports/clock_shapes.log
 }
@@ -101,62 +103,11 @@ proc open_routing {} {
   }
 }
 
-# Cells that the round left alone are locked, so that only new and resized cells are legalized. The nets of every
-# new, resized or moved cell lose their wires and are routed again; every other net keeps its wires.
-proc close_routing {} {
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  # The clock nets' Metal1 jogs run over free sites between their pins. A new or resized cell placed on one would
-  # short it through its own Metal1, and the router, which holds the clock wires, neither moves nor reports it (a
-  # second round's hold buffers shorted four clock nets to VDD, VSS and their own nets). Those sites are blocked
-  # while the cells are legalized.
-  set blockages {}
-  set metal2 {}
-  set file [open $::eco_out/clock_shapes.txt]
-  while {[gets $file line] >= 0} {
-    lassign [split $line " "] name layer x0 y0 x1 y1
-    if {$layer eq "Metal2"} {
-      lappend metal2 [list [expr {$x0 - 240}] [expr {$y0 - 240}] [expr {$x1 + 240}] [expr {$y1 + 240}]]
-    }
-    if {$layer ne "Metal1"} continue
-    lappend blockages [odb::dbBlockage_create $::block [expr {$x0 - 240}] $y0 [expr {$x1 + 240}] $y1]
-  }
-  close $file
-  detailed_placement
-  # A new, resized or moved cell under a clock net's Metal2 can leave its net no access that clears the held wire
-  # (a resized buffer under a clock via on release 1.1's first base; the router left a Metal2 short). Each such cell
-  # is legalized again with the Metal2 shapes above it blocked, three times at most.
-  set under 0
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set hits {}
-    foreach inst [$::block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $::before $name]} {
-        lassign [dict get $::before $name] master status location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-      }
-      set box [$inst getBBox]
-      foreach shape $metal2 {
-        lassign $shape x0 y0 x1 y1
-        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-          lappend hits $shape
-        }
-      }
-    }
-    if {![llength $hits]} break
-    foreach shape [lsort -unique $hits] {
-      lappend blockages [odb::dbBlockage_create $::block {*}$shape]
-      incr under
-    }
-    detailed_placement
-  }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
+# Only new and resized cells are legalized, beside the held clock wires (flow/held_wires.tcl). The nets of every
+# new, resized or moved cell lose their wires and are routed again; every other net keeps its wires. Returns 0 when
+# there is nothing to route.
+proc route_edits {} {
+  lassign [legalize_beside_held $::before $::eco_out/clock_shapes.txt] changed under
   note "placement: clock Metal1 jogs kept free of new and resized cells, and $under clock Metal2 shapes over them blocked"
   set added 0
   set resized 0
@@ -168,7 +119,6 @@ proc close_routing {} {
       incr added
     } else {
       lassign [dict get $::before $name] master status location
-      $inst setPlacementStatus $status
       if {$master ne [[$inst getMaster] getName]} {
         incr resized
       } elseif {$location ne [$inst getLocation]} {
@@ -205,14 +155,15 @@ proc close_routing {} {
   note "nets rerouted: [dict size $touched]"
   if {![dict size $touched]} {
     note "nothing to route: every wire is kept"
-    return
+    return 0
   }
 
   set failed [catch {global_route -end_incremental -congestion_report_file $::reports/congestion.rpt} message]
   if {$failed} {
     utl::error FLW 703 "global route of the touched nets ends with overflow: $message"
   }
-  set route_args [list -droute_end_iter 30 -verbose 1 -output_drc $::reports/drc.rpt]
+  file delete $::reports/drc.rpt
+  set ::route_args [list -droute_end_iter 30 -verbose 1 -output_drc $::reports/drc.rpt]
   hold_clock_wires {}
   detailed_route -droute_end_iter 12 -verbose 1 -output_drc $::reports/drc.rpt
   release_clock_wires
@@ -244,30 +195,58 @@ proc close_routing {} {
       {*}$::restored >& $::reports/held_shapes_$pass.log
     lappend ::held_files $::eco_out/held_shapes_$pass.txt
     hold_clock_wires {}
-    detailed_route {*}$route_args
+    detailed_route {*}$::route_args
     release_clock_wires
   }
-  set freed [dict create]
+  return 1
+}
+
+proc route_markers {} {
+  if {[info exists ::start_db]} {
+    odb::dbDatabase_destroy $::start_db
+    unset ::start_db
+  }
+  if {![file exists $::reports/drc.rpt]} {
+    return 0
+  }
+  return [regexp -all -line {^\s*violation type:} [exec cat $::reports/drc.rpt]]
+}
+
+# ROUTED ROUND
+# A round ends with its routed database. A second detailed_route in this session, after an antenna repair, can stop
+# with DRT-0053 (updateGCWorker cannot find frNet), so the antenna rounds run in a session of their own on that
+# database (flow/eco_antenna.tcl), and fill, views and extraction in the base's finishing stage (flow/finish.tcl).
+# The restored nets' shapes stay in held_shapes_N.txt beside it, to be held there too.
+proc close_round {} {
+  if {[route_edits]} {
+    set markers [route_markers]
+    note "detailed route: $markers DRC markers"
+    if {$markers > 0} {
+      write_db $::eco_out/failed.odb
+      utl::error FLW 704 "routing after the edits did not converge: $markers markers left"
+    }
+  }
+  thaw_clock_tree
+  write_db $::eco_out/eco_routed.odb
+  close $::summary
+}
+
+# The electrical mend (flow/mend.tcl) still runs its antenna rounds in the routing session and finishes there.
+proc close_routing {} {
+  if {![route_edits]} return
   set rounds 0
   while {[check_antennas -report_file $::reports/antennas.txt] > 0 && $rounds < 2} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     check_placement
     global_connect
-    hold_clock_wires [dict keys $freed]
-    detailed_route {*}$route_args
+    hold_clock_wires {}
+    detailed_route {*}$::route_args
     release_clock_wires
     incr rounds
   }
-  set markers 0
-  if {[file exists $::reports/drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $::reports/drc.rpt]]
-  }
+  set markers [route_markers]
   set antennas [check_antennas -report_file $::reports/antennas.txt]
   note "detailed route: $markers DRC markers, $antennas antenna violations"
-  if {[info exists ::start_db]} {
-    odb::dbDatabase_destroy $::start_db
-    unset ::start_db
-  }
   if {$markers > 0} {
     write_db $::eco_out/failed.odb
     utl::error FLW 704 "routing after the edits did not converge: $markers markers left"
@@ -390,8 +369,8 @@ proc release_clock_wires {} {
 }
 
 # FILL, VIEWS AND EXTRACTION
-# As the base's finishing stage: plain fill, the DEF without the notch's obstructions and blockages, and one SPEF a
-# corner with the extracted RC scaled by 12%.
+# The mend's finish, in its routing session, as the base's finishing stage does it (flow/finish.tcl): plain fill,
+# the DEF without the notch's obstructions and blockages, and one SPEF a corner with the extracted RC scaled by 12%.
 proc finish_round {} {
   set added 0
   set resized 0

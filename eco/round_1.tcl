@@ -17,5 +17,4 @@ repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_bu
 read_sdc $::env(FUNC_SDC)
 record_slack repaired
 
-close_routing
-finish_round
+close_round

@@ -24,5 +24,4 @@ repair_timing -setup -setup_margin 0.10 -skip_pin_swap -skip_gate_cloning -skip_
   -skip_crit_vt_swap
 record_slack repaired
 
-close_routing
-finish_round
+close_round

@@ -363,68 +363,14 @@ proc note {text} {
 }
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move. The clock nets' Metal1 jogs
-# and the Metal2 shapes over each new or resized cell are blocked as in the ECO rounds, since the held clock wires
-# are never moved by the router.
+# Only new and resized cells move, with the clock wires' shapes blocked as in the ECO rounds, since the held clock
+# wires are never moved by the router (flow/held_wires.tcl).
 set shapes_file $::env(FLOW_BUILD)/clock_shapes.txt
 exec openroad -python -no_init -no_splash eco/clock_shapes.py $::env(FLOW_BUILD)/route.odb $shapes_file \
   >& $reports/clock_shapes.log
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } else {
-    incr changed
-  }
-}
-set blockages {}
-set metal2 {}
-set file [open $shapes_file]
-while {[gets $file line] >= 0} {
-  lassign [split $line " "] name layer x0 y0 x1 y1
-  if {$layer eq "Metal2"} {
-    lappend metal2 [list [expr {$x0 - 240}] [expr {$y0 - 240}] [expr {$x1 + 240}] [expr {$y1 + 240}]]
-  }
-  if {$layer ne "Metal1"} continue
-  lappend blockages [odb::dbBlockage_create $block [expr {$x0 - 240}] $y0 [expr {$x1 + 240}] $y1]
-}
-close $file
-detailed_placement
-set under 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set hits {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master status location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    set box [$inst getBBox]
-    foreach shape $metal2 {
-      lassign $shape x0 y0 x1 y1
-      if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-        lappend hits $shape
-      }
-    }
-  }
-  if {![llength $hits]} break
-  foreach shape [lsort -unique $hits] {
-    lappend blockages [odb::dbBlockage_create $block {*}$shape]
-    incr under
-  }
-  detailed_placement
-}
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
+source flow/held_wires.tcl
+lassign [legalize_beside_held $before $shapes_file] changed under
 note "placement: clock Metal1 jogs kept free, $under clock Metal2 shapes over new or resized cells blocked"
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 1]
-  }
-}
 
 # TOUCHED NETS
 # Nets of every new, resized or moved cell, and every net whose pins changed, lose their wires. Every other net
@@ -476,8 +422,6 @@ close $file
 
 # DETAILED ROUTE OF TOUCHED NETS
 # Every other net keeps its wires. The clock nets that the repair left alone are held as in the ECO rounds.
-source flow/held_wires.tcl
-set ::block $block
 set free [dict create]
 foreach name [dict keys $touched] {
   dict set free $name 1

@@ -92,3 +92,74 @@ proc release_wires {} {
     }
   }
 }
+
+# LEGALIZATION BESIDE HELD WIRES
+# The clock nets' Metal1 jogs run over free sites between their pins. A new or resized cell placed on one would
+# short it through its own Metal1, and the router, which holds the clock wires, neither moves nor reports it (a
+# second round's hold buffers shorted four clock nets to VDD, VSS and their own nets). Those sites are blocked
+# while the cells are legalized. A new, resized or moved cell under a clock net's Metal2 can leave its net no access
+# that clears the held wire (a resized buffer under a clock via on release 1.1's first base; the router left a
+# Metal2 short), so each such cell is legalized again with the Metal2 shapes above it blocked, three times at most.
+# Cells that kept their master stay locked meanwhile. The dict before gives each old cell's master, placement status
+# and location, and the proc returns the number of new or resized cells and of Metal2 shapes blocked.
+proc legalize_beside_held {before shapes_file} {
+  set changed 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      incr changed
+    }
+  }
+
+  set blockages {}
+  set metal2 {}
+  set file [open $shapes_file]
+  while {[gets $file line] >= 0} {
+    lassign [split $line " "] name layer x0 y0 x1 y1
+    if {$layer eq "Metal2"} {
+      lappend metal2 [list [expr {$x0 - 240}] [expr {$y0 - 240}] [expr {$x1 + 240}] [expr {$y1 + 240}]]
+    }
+    if {$layer ne "Metal1"} continue
+    lappend blockages [odb::dbBlockage_create $::block [expr {$x0 - 240}] $y0 [expr {$x1 + 240}] $y1]
+  }
+  close $file
+  detailed_placement
+
+  set under 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set hits {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master status location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+      }
+      set box [$inst getBBox]
+      foreach shape $metal2 {
+        lassign $shape x0 y0 x1 y1
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+          lappend hits $shape
+        }
+      }
+    }
+    if {![llength $hits]} break
+    foreach shape [lsort -unique $hits] {
+      lappend blockages [odb::dbBlockage_create $::block {*}$shape]
+      incr under
+    }
+    detailed_placement
+  }
+
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 1]
+    }
+  }
+  return [list $changed $under]
+}
