@@ -105,3 +105,43 @@ The second review worked cases through the specification. Each case held for the
      - high
      - Each beamlet has a pending set and two shadow sets. A commit replaces only the pending set, and a pending set moves into a shadow set only when no row in the pipeline uses it.
      - Bench run ``settings``: a second commit during that overlap, each row against the model at its own set.
+
+Metal fix A1
+------------
+
+The metal fix A1 of the specification was reviewed once before design work, by a reviewer who had the requirements, the plan and the built project. The plan was changed as the fix column says. The ``a1-`` make targets run the patched copy that ``make a1-design`` builds in ``build/fix/design``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The terms attach behind logic that already gates the register input. With the difference term at the output register's D pin, ``dif5`` (no reset) holds 10'h200 while ``valid[5]`` is low, and ``difB_tdata`` reads 0x0001 with ``tvalid`` low. Synthesis is flat and leaves no ``read_data`` net, so an ``INFO`` term keyed on the address alone lands in the ring node's outgoing data and turns a passing packet's address byte 0x01 into 0x11.
+     - high
+     - The difference term joins ``dif5[0]`` ahead of the clear gate. The revision term is gated by this slice's read reply (target, third byte, read).
+     - ``make a1-bench``, run ``extremes``: a black row ending on 64 pixels at -512, then idle cycles and ``rst_n``, with every output port checked zero while ``tvalid`` is low. Run ``config``: ``REVISION`` written with 0x00 and 0xFE, and reads and writes of address 0x03 for other slices, already done, or of four bytes, each followed by a packet with bit 0 of its address clear. The bench also checks ``ring_out_data`` zero while ``ring_out_valid`` is low. The fix level's sign-off runs the bench on the fix's netlist and proves it against the patched RTL.
+   * - M2
+     - Redefining ``INFO`` bits 7:4 as the revision breaks every reader. The bench and existing software compare the whole byte with ``REF_PERIODS``, and an A1 part would read 0x12, 18 references.
+     - medium
+     - A new read-only ``REVISION`` register at 0x03, bits 3:0, reads 1 on A1. A0 already reads 0 there.
+     - ``make a1-bench``, run ``ring_reset``: ``INFO`` reads ``REF_PERIODS`` and ``REVISION`` reads 1 before and after ring resets. ``make bench`` passes unchanged on A0.
+   * - M3
+     - No run produced -512 (the lowest difference in the release 1.2 cases is -510), so the spare logic would go unexercised, and the bench already has the sign-off command's maximum of twelve runs. The range is -511 to +510, not plus or minus 511.
+     - medium
+     - The case joins run ``extremes``: alternating 0 and 255, a pitch of one pixel, weights 255 and 255 and undistorted maps on both beamlets. The range is stated as -511 to +510.
+     - ``make a1-bench`` (patched RTL) passes, and ``make a1-bench-a0-fails`` requires the same bench to fail on the frozen RTL at the -512 pixels. Run ``extremes`` also has black pixels against averages of 4,092 to 4,095 and differences of +510. ``make a1-model`` checks the model at those averages.
+   * - M4
+     - The timing rounds route only the nets of added, resized or moved cells, so a reconnected spare routes nothing: the tie wires stay (a short) and the new pins stay open. Rerouting a changed net from scratch removes its Metal4 and Metal5 shapes as well, which changes those masks, and the sign-off ``clock_tree`` keep compares cells, not the clock nets' lower-layer wires.
+     - medium
+     - The nets whose pins changed are routed, keeping their old wiring and routing only the new branch, or the changed layers are counted. The clock nets' wiring is compared with the start's on every layer.
+     - The fix's run record: the router's log of the fix's nets, the mask count from the start's and the fix's GDS, and the clock-wire comparison seen failing on a planted move.
+   * - M5
+     - One beamlet's fix needs about nine two-input gates, more than one group's NOR2 and NAND2, and the corridor holds three groups. Picking the nearest spare takes a group behind map SRAM 0 at about 450 um of wire, and a 250-um leg driven by a NOR2 or an AOI adds about 0.4 ns at the slow corner, against 0.1 ns from a ``buf_2``.
+     - low
+     - Groups are chosen by hand and named in the specification. Long legs are driven by a group's buffer, and the stage from ``dif5`` to the output register is budgeted at 7.0 ns from the start's slack.
+     - The fix's run record: the gate table, the worst new path at the slow corner in both variants, and hold at the fast corner.

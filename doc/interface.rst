@@ -3,6 +3,8 @@ Forssa-CCE interface
 
 This document gives what is seen at the ports of ``forssa_cce`` and through its register ring, fully enough to verify the block from. The arithmetic behind the output values is in the specification (*Forssa-CCE specification*, sections *Shift generator*, *Resampler* and *Compare*).
 
+It covers both revisions of the block. A0 is the base, and A1 is the same block with a fix made in metal alone. They differ only in the difference range and in the ``REVISION`` register, as noted in those places.
+
 Ports
 -----
 
@@ -84,6 +86,8 @@ Difference output
 
 ``difB_tvalid`` is high for each output pixel. An accepted row gives 4,096 transfers in consecutive cycles. Pixel *x* of the row is presented in the cycle ``L`` + *x* after the input transfer that carried the row's ``tlast``, with ``L`` = 16. ``difB_tlast`` is high with pixel 4095. ``difB_tuser[0]`` is high with pixel 0 of a first row. ``difB_tuser[1]`` is the flag. The output has no ``tready``. While ``difB_tvalid`` is low the other output ports are zero.
 
+On A1 the difference ranges from -511 to +510. A0 gives -512 where the test pixel is 0 and the average is 4,093 to 4,095. References reach only 4,080, so this needs dose weights summing to 257 or more. The defect clusterer forms a ten-bit magnitude, in which -512 is lost, so A1 gives -511 (``10'b10_0000_0001``) there instead. Every other difference, the flag and the sign extension of bits 15:10 are the same on both revisions.
+
 Register ring
 -------------
 
@@ -119,7 +123,7 @@ A slice that receives a packet with done clear and hop count zero is its target.
 Registers
 ---------
 
-Registers are 8 bits. Unlisted addresses and bits read zero and ignore writes. Working registers read back what was written. All registers are cleared by the ring reset.
+Registers are 8 bits. Unlisted addresses and bits read zero and ignore writes. Working registers read back what was written. All registers are cleared by the ring reset, except the read-only ``INFO`` and ``REVISION``, which are constants.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +144,10 @@ Registers are 8 bits. Unlisted addresses and bits read zero and ignore writes. W
      - ``STATUS``
      - R
      - [0] command busy, [1] core waits for beamlet 0's set, [2] for beamlet 1's set, [3] beamlet 0 enabled, [4] beamlet 1 enabled, [5] beamlet 0 set pending in the core, [6] beamlet 1 set pending in the core
+   * - 0x03
+     - ``REVISION``
+     - R
+     - [3:0] metal revision: 1 on A1
    * - 0x04, 0x05
      - ``DROPS0``, ``DROPS1``
      - R
@@ -184,6 +192,8 @@ Registers are 8 bits. Unlisted addresses and bits read zero and ignore writes. W
      - ``WEIGHTj``
      - RW
      - ``W[j]``, for j below ``REF_PERIODS``
+
+``INFO`` is the same on both revisions, since software compares its whole byte with ``REF_PERIODS``. ``REVISION`` is new on A1. On A0 address 0x03 is unlisted and reads 0, so software tells the revisions apart by reading it.
 
 ``STATUS`` bits 1 to 6 and the counts are the core's values as last reported by the status transfer, which repeats about every six ``ring_clk`` cycles. They read zero after a ring reset until the first report. While the core is in reset they keep the last report from before it, and the first report after a core reset comes 31 ``clk`` cycles after the core leaves reset. Command busy is the ring side's own.
 
@@ -233,4 +243,4 @@ Resets seen at the ports
      - from the third ``clk`` edge after ``rst_n`` falls, ``difB_*`` are low. The core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Pixels are discarded from the start of the reset until the beamlet's set has arrived from the ring side and a ``tuser`` follows. ``STATUS`` shows the wait. The ring keeps working. A commit made during a core reset may reach the core as the set it waits for or, if the ring side had already sent the committed copy, as a pending set.
    * - ``ring_rst_n``
      - 2 ``ring_clk`` cycles
-     - ``ring_out_*`` are low while it is low. The ring side leaves reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises, and a packet whose first byte is sampled at the third edge or later is handled. Registers and committed sets read zero afterwards. Output pixels go on at the core's last sets.
+     - ``ring_out_*`` are low while it is low. The ring side leaves reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises, and a packet whose first byte is sampled at the third edge or later is handled. Registers other than ``INFO`` and ``REVISION``, and the committed sets, read zero afterwards. Output pixels go on at the core's last sets.
