@@ -162,7 +162,7 @@ With the row's weights ``W[j]`` (8 bits, unsigned, 1/256), multiple ``M`` (8 bit
    thr  = M*avg + 16*F
    flag = sq > thr
 
-``sq`` and ``thr`` are both in 1/256 grey level squared, so the flag is the shot-noise test for Poisson counts: the squared difference against a multiple of the mean plus a floor. ``dif`` leaves the block sign-extended to 16 bits. The weights are not normalized: their sum is normally 256.
+``sq`` and ``thr`` are both in 1/256 grey level squared, so the flag is the shot-noise test for Poisson counts: the squared difference against a multiple of the mean plus a floor. ``dif`` leaves the block sign-extended to 16 bits. On revision A1 a ``dif`` of -512 leaves as -511 (*Metal revision A1*). The weights are not normalized: their sum is normally 256.
 
 Throughput and latency
 ----------------------
@@ -528,6 +528,201 @@ The two rounds find their work by query on the extraction of the database that e
 A round times the database that it starts from on that database's extracted parasitics at both corners. Registers, clock gates, clock buffers and clock nets are marked do-not-touch. Only sizing and buffering are used (no cloned gates, pin swaps or removed buffers). Unchanged cells are locked while new and resized cells are legalized, with the clock nets' Metal1 jogs blocked, and a new, resized or moved cell that ends under a clock net's Metal2 is legalized again with that Metal2 blocked. Only the nets of new, resized or moved cells lose their wires and are routed again. While the detailed router runs, the clock nets stand as special wires, so that it routes round them. A marker that the router leaves between a held clock wire and a rerouted net undoes the edit behind that net: its changed cells get back their master, place and orientation, and its nets their wires, copied from the start database, and are then held with the clock nets for another pass (an added cell cannot be undone and stops the round). The round then fills, extracts and writes its own database and parasitics for the next round.
 
 The base's own timing ECO stage, after routing, works in the same way: only the nets of new, resized or moved cells and nets whose pins changed lose their wires, and the other clock nets are held while the detailed router runs. Its extraction and its antenna rounds each run in a session of their own, since ``extract_parasitics`` rewrites every wire of the database it runs in and the detailed router then misreads the kept wires (DRT-1010), and a second ``detailed_route`` after ``repair_antennas`` in one session stopped with DRT-0053. The base then uses the rounds' machinery once more, at its own period, as its last stage (``flow/mend.tcl``): every driver still over a slew or capacitance limit on the finished database's extraction gets a buffer at its output, and only those nets are routed again. On release 1.2's base it found one such driver.
+
+Metal revision A1
+-----------------
+
+Revision A1 is a functional fix made in metal alone, on the spare cells that release 1.2 placed (*Spare cells*), so that the base layers (wells, implants, active, poly, contacts) of both shipped revisions stay as they are. The shipped databases are revision A0. Each of them gets its own A1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - start database
+     - ``clk`` period
+     - limits
+   * - ``base``
+     - the base's final database (``build/flow``)
+     - 7.25 ns
+     - the base's
+   * - ``eco``
+     - round 2's final database (``build/eco/round_2``)
+     - 7.0 ns
+     - the ECO revision's
+
+Function
+~~~~~~~~
+
+A1 changes two things, as seen at the ports in the interface document (*Difference output*, *Registers*):
+
+- The difference ``dif`` of a black test pixel reaches -512 when the average is 4,093 to 4,095, which needs dose weights summing to 257 or more. The defect clusterer forms a ten-bit magnitude, in which -512 is lost, so on A1 a difference of -512 leaves as -511 (``10'b10_0000_0001``). The range is -511 to +510. The flag and the sign extension are unchanged.
+- A read-only ``REVISION`` register at ring address 0x03 gives the metal revision in bits 3:0, 1 on A1. On A0 the address is unlisted and reads 0. ``INFO`` is unchanged, because software compares its whole byte with ``REF_PERIODS``.
+
+The RTL, model and bench changes are patches in ``eco/a1``, which make applies to a copy of the frozen sources (``make a1-design``). The copy is synthesized with the base's own synthesis settings in a work folder of its own (``make a1-synth``), and that netlist is the reference for equivalence. With the frozen RTL the same settings give the base's netlist byte for byte.
+
+Where the terms attach
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis is flat, so the RTL's intermediate nets (``dif_out``, ``read_data``) do not exist in the layout. Each term is joined where it cannot disturb anything else:
+
+- The difference term joins ``dif5[0]`` ahead of the gate that clears the output register while ``valid[5]`` is low or the core is in reset, and never at the register's D pin. ``dif5`` has no reset and can hold 10'h200 while the output is idle, and ``difB_tdata`` must stay zero then.
+- The ``REVISION`` term joins bit 0 of the ring node's outgoing data only when this slice answers a read of address 0x03 (it is the target, the byte is the third, the packet is a read). ``access_address`` also takes the address of every packet that passes, so a term keyed on the address alone would corrupt packets for other slices.
+
+Both terms are combinational and no spare flop is used, so the scan chains and the clock tree's cells and sinks are untouched.
+
+Spares and routing
+~~~~~~~~~~~~~~~~~~
+
+A beamlet's difference term is ``dif5[0] | (dif5[9] & ~|dif5[8:1])``, nine to eleven gates of the spare groups' kinds, more than one group's NOR2 and NAND2. The output registers of both beamlets, and their ``dif5`` registers, stand at the west end of the corridor between beamlet 0's map SRAM and its first bank (x 50 to 135 um, y 260 to 350 um). The corridor holds three groups: 13 beside the registers (x 137 to 172 um), 14 about 300 um east and 15 about 550 um east. The nearest group by distance alone is group 0, behind the map SRAM, at about 450 um of wire round its west end, so the groups are chosen by hand:
+
+- Beamlet 1 is built in group 13, which takes eight of its gates, and its ``dif5[5] | dif5[6]`` comes from group 14. That leg is driven back to group 13 by an ``sg13g2_inv_2``.
+- Beamlet 0 is built in group 14, with its ``dif5[4:3]`` and ``dif5[6:5]`` reduced to one signal in group 15. Group 15's ``sg13g2_buf_2`` drives that leg back to group 14, and group 14's ``sg13g2_buf_2`` drives the 330-um leg to the clear gate.
+- The ``REVISION`` term is built in group 4, which stands 110 um from the ring node's registers. The ring node already has the read reply's parts and the address decode as nets, all routed on Metal1 to Metal3, so the term takes seven gates: ``_19917_`` is ``!position[1]``, ``_19919_`` is ``!target``, ``_19926_`` is ``position[0] | !in_valid``, ``_19843_`` is ``!(access_address[1] & access_address[0])``, ``_19844_`` is ``access_address[3:2] == 0`` and ``_20017_`` is ``access_address[7:4] == 0``. The same nets, with the same names, exist in both start databases.
+
+``eco/fix.tcl`` takes each spare by group and master, the first free one in name order, moves its inputs from the tie nets to the nets below, and writes the table to ``spares_used.txt`` beside the fixed database. An input not listed stays tied low (the ``mux2``'s A1, so that it gives ``!S & A0``). The gate table is the same for both variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - master
+     - spare
+     - nets joined (inputs, then output)
+   * - beamlet 1: ``!(d5 | d6)``
+     - ``sg13g2_nor2_1``
+     - ``spare_14_8``
+     - ``dif5[5]``, ``dif5[6]`` to ``fix_b1_n56_far``
+   * - beamlet 1: leg to group 13
+     - ``sg13g2_inv_2``
+     - ``spare_14_10``
+     - ``fix_b1_n56_far`` to ``fix_b1_o56``
+   * - beamlet 1: ``!(d5 | d6)``
+     - ``sg13g2_inv_2``
+     - ``spare_13_10``
+     - ``fix_b1_o56`` to ``fix_b1_n56``
+   * - beamlet 1: ``!(d1 | d2)``
+     - ``sg13g2_nor2_1``
+     - ``spare_13_8``
+     - ``dif5[1]``, ``dif5[2]`` to ``fix_b1_n12``
+   * - beamlet 1: ``!(d3 | d4)``
+     - ``sg13g2_nor2_1``
+     - ``spare_13_9``
+     - ``dif5[3]``, ``dif5[4]`` to ``fix_b1_n34``
+   * - beamlet 1: ``!(d7 | d8)``
+     - ``sg13g2_a22oi_1``
+     - ``spare_13_5``
+     - ``dif5[7]`` on A1 and A2, ``dif5[8]`` on B1 and B2, to ``fix_b1_n78``
+   * - beamlet 1: ``d1 | d2 | d3 | d4``
+     - ``sg13g2_nand2_1``
+     - ``spare_13_6``
+     - ``fix_b1_n12``, ``fix_b1_n34`` to ``fix_b1_u``
+   * - beamlet 1: ``d5 | d6 | d7 | d8``
+     - ``sg13g2_nand2_1``
+     - ``spare_13_7``
+     - ``fix_b1_n56``, ``fix_b1_n78`` to ``fix_b1_v``
+   * - beamlet 1: ``!(d5 | d6 | d7 | d8)``
+     - ``sg13g2_inv_2``
+     - ``spare_13_11``
+     - ``fix_b1_v`` to ``fix_b1_nv``
+   * - beamlet 1: ``d9 & !(d1 | d2 | d3 | d4)``
+     - ``sg13g2_mux2_1``
+     - ``spare_13_2``
+     - ``fix_b1_u`` on S, ``dif5[9]`` on A0, to ``fix_b1_t``
+   * - beamlet 1: new ``dif5[0]``
+     - ``sg13g2_a21o_1``
+     - ``spare_13_4``
+     - ``fix_b1_t``, ``fix_b1_nv``, ``dif5[0]`` on B1, to ``fix_b1_dif0``, which replaces ``dif5[0]`` on the clear gate ``_73185_`` (B_N)
+   * - beamlet 0: ``!(d3 | d4)``
+     - ``sg13g2_nor2_1``
+     - ``spare_15_8``
+     - ``dif5[3]``, ``dif5[4]`` to ``fix_b0_n34``
+   * - beamlet 0: ``!(d5 | d6)``
+     - ``sg13g2_nor2_1``
+     - ``spare_15_9``
+     - ``dif5[5]``, ``dif5[6]`` to ``fix_b0_n56``
+   * - beamlet 0: ``d3 | d4 | d5 | d6``
+     - ``sg13g2_nand2_1``
+     - ``spare_15_6``
+     - ``fix_b0_n34``, ``fix_b0_n56`` to ``fix_b0_o36_far``
+   * - beamlet 0: leg to group 14
+     - ``sg13g2_buf_2``
+     - ``spare_15_12``
+     - ``fix_b0_o36_far`` to ``fix_b0_o36``
+   * - beamlet 0: ``!(d1 | d2)``
+     - ``sg13g2_nor2_1``
+     - ``spare_14_9``
+     - ``dif5[1]``, ``dif5[2]`` to ``fix_b0_n12``
+   * - beamlet 0: ``!(d7 | d8)``
+     - ``sg13g2_a22oi_1``
+     - ``spare_14_5``
+     - ``dif5[7]`` on A1 and A2, ``dif5[8]`` on B1 and B2, to ``fix_b0_n78``
+   * - beamlet 0: ``d1 | d2 | d7 | d8``
+     - ``sg13g2_nand2_1``
+     - ``spare_14_6``
+     - ``fix_b0_n12``, ``fix_b0_n78`` to ``fix_b0_u``
+   * - beamlet 0: ``!(d3 | d4 | d5 | d6)``
+     - ``sg13g2_inv_2``
+     - ``spare_14_11``
+     - ``fix_b0_o36`` to ``fix_b0_nv``
+   * - beamlet 0: ``d9 & !(d1 | d2 | d7 | d8)``
+     - ``sg13g2_mux2_1``
+     - ``spare_14_2``
+     - ``fix_b0_u`` on S, ``dif5[9]`` on A0, to ``fix_b0_t``
+   * - beamlet 0: new ``dif5[0]``
+     - ``sg13g2_a21o_1``
+     - ``spare_14_4``
+     - ``fix_b0_t``, ``fix_b0_nv``, ``dif5[0]`` on B1, to ``fix_b0_dif0_far``
+   * - beamlet 0: leg to the clear gate
+     - ``sg13g2_buf_2``
+     - ``spare_14_12``
+     - ``fix_b0_dif0_far`` to ``fix_b0_dif0``, which replaces ``dif5[0]`` on the clear gate ``_75029_`` (B_N)
+   * - revision: ``position[1] & target``
+     - ``sg13g2_nor2_1``
+     - ``spare_4_8``
+     - ``_19917_``, ``_19919_`` to ``fix_rev_target``
+   * - revision: ``!write & !position[0] & in_valid``
+     - ``sg13g2_nor2_1``
+     - ``spare_4_9``
+     - ``u_ring_node.write``, ``_19926_`` to ``fix_rev_valid``
+   * - revision: not a read reply
+     - ``sg13g2_nand2_1``
+     - ``spare_4_6``
+     - ``fix_rev_target``, ``fix_rev_valid`` to ``fix_rev_idle``
+   * - revision: ``access_address[7:2] != 0``
+     - ``sg13g2_nand2_1``
+     - ``spare_4_7``
+     - ``_19844_``, ``_20017_`` to ``fix_rev_high``
+   * - revision: ``access_address == 0x03``
+     - ``sg13g2_a22oi_1``
+     - ``spare_4_5``
+     - ``fix_rev_high`` on A1 and A2, ``_19843_`` on B1 and B2, to ``fix_rev_address``
+   * - revision: read reply
+     - ``sg13g2_inv_2``
+     - ``spare_4_10``
+     - ``fix_rev_idle`` to ``fix_rev_reply``
+   * - revision: new bit 0
+     - ``sg13g2_a21o_1``
+     - ``spare_4_4``
+     - ``fix_rev_reply``, ``fix_rev_address``, ``u_ring_node.next_data[0]`` on B1, to ``fix_rev_data0``, which replaces ``next_data[0]`` on the D pin of ``out_data[0]``
+
+In the table ``dn`` stands for the beamlet's ``dif5[n]``. The fix uses 29 of the 949 spare gates, in groups 4, 13, 14 and 15, and no spare flop. Every other group stays whole for a later fix.
+
+Only the nets whose pins changed are routed: the 39 nets that gain or lose a pin and the 29 new ones. Every one of them was routed on Metal1 to Metal3 alone in both start databases, and the fix stops if one is not, so its old wire is removed and the net is routed again on those layers without changing a shape above Metal3. Tie nets that lose every load lose their wire. The router's top layer is Metal3, and the clock nets and the nets of ports on Metal4 stand as special wires while it runs, since it otherwise routes a Metal4 port's pin down to Metal3 on its own and stops on the port's existing wire (DRT-0415). The other nets keep their wires and lose their global route guides, which reach above Metal3 (DRT-0155). The router may still move a neighbour's wire on Metal1 to Metal3 to clear a marker, and the fix run lists every net whose wiring differs from the start's.
+
+No cell can be added, so the antenna rules are met by routing alone: spares near their logic, a spare buffer or inverter as a repeater on each leg between groups, and every net ending on Metal3, its highest layer. The spares' output diffusions (0.62 to 1.01 um\ :sup:`2`) protect the nets that they drive. The antenna check runs in a session of its own and fails on any violation.
+
+Sign-off
+~~~~~~~~
+
+A1 is signed off as the level ``forssa_cce_fix``, one run per variant (``-D variant=eco`` for the second), with the same limits as its start. Its ``[frozen]`` table keeps the ports, pins, outline, base layers and clock tree against the start database, and holds every layer above Metal3 (Via3 to TopMetal2) as it was. Equivalence is proved against the synthesis of the patched copy.
+
+The own checks run on each variant against its start (``make fix-checks``):
+
+- The frozen check compares the macros, the grid, the clock nets' wiring on every layer and the decap with the start's, and the spares too, except that a spare listed as used keeps only its master, place and orientation.
+- The mask count compares the GDS of A1 with the start's, layer by layer, and lists the layers that differ, which are the masks that change. It fails if any base layer differs. It also gives the spares used and left, and the new wire per layer, read from the DEF files of the two databases.
+- The clock arrivals, the notch and the stricter antenna reading are checked as for A0.
+
+The bench's twelve runs are the sign-off command's maximum, and none of them produced -512 on A0. The new case therefore joins the extremes run: an image of alternating 0 and 255, a pitch of one pixel, weights of 255 and 255 and an undistorted map on both beamlets give an average of 4,095 at every black pixel, which is -512 on A0. ``REVISION`` is read in the config and ring reset runs. The patched bench passes on A1 and fails on A0's RTL.
 
 Units
 -----
