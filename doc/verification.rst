@@ -114,6 +114,17 @@ Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one 
      - R6, S3
      - 1.2 s
 
+Revision A1
+-----------
+
+Metal revision A1 (*Forssa-CCE specification*, section *Metal revision A1*) is tested by a patched copy of the model, the cases and the bench, built by ``make a1-design`` from the patches in ``eco/a1``. The bench already has the sign-off command's maximum of twelve runs, and none of them produced a difference of -512 on A0, so the new cases join three existing runs:
+
+- ``extremes`` loads undistorted maps on both beamlets and images the alternating 0 and 255 pattern at a pitch of one pixel with weights of 255 and 255. Every black pixel then has an average of 4,095 (-512 on A0, -511 on A1) and every white one gives +510. Weights of 255 and 2 with noise put black pixels against averages of 4,092 to 4,095. A map entry with a y offset of 15 makes a row that ends on 64 pixels at -512, followed by idle cycles, a core reset of minimum length and a frame after it, and the bench checks that every output port stays zero while ``tvalid`` is low.
+- ``ring_reset`` reads ``INFO`` and ``REVISION`` before the first ring reset and after each later one.
+- ``config`` writes ``REVISION`` (it stays 1) and sends reads, writes, finished packets and four-byte runs with address 0x03 past the slice for other slices. Each is followed by a packet whose address byte has bit 0 clear, and the bench checks that every passing byte leaves unchanged.
+
+The patched bench also fails on any difference of -512 and on ``ring_out_data`` that is not zero while ``ring_out_valid`` is low. ``make a1-bench`` runs all twelve runs on A1's RTL, and ``make a1-bench-a0-fails`` runs them on the frozen RTL, where exactly ``config``, ``extremes`` and ``ring_reset`` must fail, ``extremes`` at the -512 pixels and the other two on ``REVISION``. CI runs both. In scratch builds that were not kept, five wrong versions of the fix were each caught by the patched bench: the difference term at the register's D pin (outputs not zero while ``tvalid`` is low), and the revision term keyed on the address alone or missing one of its three conditions (passing packets changed). The ``extremes`` run takes 1.05 s on A1.
+
 Coverage
 --------
 

@@ -57,9 +57,10 @@ $(FIX_BUILD)/$(1)/reports/fix_paths.txt: $(call stamp,$(FIX_BUILD)/$(1)/final.od
 	  || { tail -n 30 $(FIX_BUILD)/$(1)/logs/fix_paths.log; rm -f $$@; exit 1; }
 	@cat $$@
 
+# The picture shows the southwest of the block, where the fix lies: the corridor and group 4 beside the ring node.
 $(FIX_BUILD)/$(1)/reports/fix.png: $(FIX_BUILD)/$(1)/final.odb eco/fix_image.py
 	@$(PYTHON_EXE) eco/fix_image.py $(FIX_BUILD)/$(1)/final.def $(FIX_BUILD)/$(1)/fix_wires.txt \
-	  $(FIX_BUILD)/$(1)/spares_used.txt $$@
+	  $(FIX_BUILD)/$(1)/spares_used.txt $$@ 0 0 1250 420
 
 .PHONY: fix-$(1)
 fix-$(1): $(FIX_BUILD)/$(1)/final.gds $(FIX_BUILD)/$(1)/reports/final_timing_func.txt \

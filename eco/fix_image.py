@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_path, wires_path, used_path, image_path = sys.argv[1:5]
+window = [float(value) for value in sys.argv[5:9]]  # optional x0 y0 x1 y1 in um
 width = 1600
 
 # OUTLINE, SRAMS AND USED SPARES
@@ -82,6 +83,7 @@ for number, (name, color) in enumerate(kinds):
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 box = outline.bbox()
-view.zoom_box(db.DBox(box.left / units, box.bottom / units, box.right / units, box.top / units))
-view.save_image(image_path, width, round(width * box.height() / box.width()))
+shown = db.DBox(*window) if window else db.DBox(box.left / units, box.bottom / units, box.right / units, box.top / units)
+view.zoom_box(shown)
+view.save_image(image_path, width, round(width * shown.height() / shown.width()))
 print(f"{len(used)} spares used, {len(groups)} groups drawn")
