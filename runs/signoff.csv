@@ -46,3 +46,33 @@ forssa_cce_eco-round_2,setup_slack_ns,0.11369
 forssa_cce_eco-round_2,synth_cells,47086
 forssa_cce_eco-round_2,timed_endpoints,35584
 forssa_cce_eco-round_2,wire_length_um,3.96714e+06
+forssa_cce_fix-base,bench_beamlet_pixels_per_kcycle,1000
+forssa_cce_fix-base,bench_row_latency_cycles,16
+forssa_cce_fix-base,cell_area_um2,995498
+forssa_cce_fix-base,core_area_um2,5.53247e+06
+forssa_cce_fix-base,die_area_um2,5.73548e+06
+forssa_cce_fix-base,excepted_endpoints,1395
+forssa_cce_fix-base,exceptions,14
+forssa_cce_fix-base,hold_slack_ns,0.018565
+forssa_cce_fix-base,max_delays_ns,47.25
+forssa_cce_fix-base,period_ns,7.25
+forssa_cce_fix-base,power_mw,57.9628
+forssa_cce_fix-base,setup_slack_ns,0.110298
+forssa_cce_fix-base,synth_cells,47079
+forssa_cce_fix-base,timed_endpoints,35584
+forssa_cce_fix-base,wire_length_um,3.97181e+06
+forssa_cce_fix-eco,bench_beamlet_pixels_per_kcycle,1000
+forssa_cce_fix-eco,bench_row_latency_cycles,16
+forssa_cce_fix-eco,cell_area_um2,997165
+forssa_cce_fix-eco,core_area_um2,5.53247e+06
+forssa_cce_fix-eco,die_area_um2,5.73548e+06
+forssa_cce_fix-eco,excepted_endpoints,1395
+forssa_cce_fix-eco,exceptions,14
+forssa_cce_fix-eco,hold_slack_ns,0.063601
+forssa_cce_fix-eco,max_delays_ns,47
+forssa_cce_fix-eco,period_ns,7
+forssa_cce_fix-eco,power_mw,59.8685
+forssa_cce_fix-eco,setup_slack_ns,0.11369
+forssa_cce_fix-eco,synth_cells,47079
+forssa_cce_fix-eco,timed_endpoints,35584
+forssa_cce_fix-eco,wire_length_um,3.9754e+06
