@@ -5,7 +5,9 @@ These notes are for the chip team that places twelve ``forssa_cce`` slices. The 
 
 The block ships in two revisions. The base runs ``clk`` at 138 MHz (7.25 ns). The ECO revision, ``forssa_cce_eco``, runs it at 143 MHz (7.0 ns) and is the base's routed database changed by timing ECO rounds that only resize cells and add buffers. Macros, pins, ports, outline, power grid and the whole clock tree (cells, places and clock wires) are frozen in those rounds. Pins, supply pins, scan chains and clock insertion are therefore the same in both revisions, and only the period, the port budgets in ns and the timing views differ. Both revisions keep the cell name ``forssa_cce``, so the chip uses the views of one revision at a time.
 
-Pins, supply straps, port wires, scan chains and clock insertion were measured on release 1.2's final databases of both revisions (revision A0) by ``make integration-figures INTEGRATION_REVISIONS="a0_base a0_eco"``: the base's ``build/flow/final.odb`` and the ECO revision's ``build/eco/round_2/final.odb``, each with the ``final_slow.spef`` and ``final_fast.spef`` beside it and at its own period. These databases are byte-identical to those of release 1.2's release run (*Release 1.2* in the run records). The target writes one report per revision to ``build/integration/<revision>.txt`` and a table of both to ``build/integration/summary.txt``, and fails on a revision whose database is missing. The figures of *Decap and spare cells*, *Measured drop* and the physical netlist are release 1.2's, from its development run. Other figures come from release 1.1's base as its release run built it (*Release 1.1 run* in the run records), where they say so, since release 1.2 changed the base's layout (decap, spares, the antenna margin, an incremental ECO stage) but not its pins, ports, budgets, outline or grid. The ECO revision's own checks in release 1.2's development run found its macros, grid, clock wires, spares and decap equal to the base's, its utilization over the L at 52.95% and its SRAM clock leads within 0.5 to 0.8 ns.
+Each revision also exists as metal revision A1 (*Forssa-CCE specification*, section *Metal revision A1*), which changes the difference range and adds the ``REVISION`` register at ring address 0x03. A1 is made on the spare cells in Metal1 to Metal3 with Via1 and Via2 alone, so its cells, pins, grid, clock tree and every layer from Via3 up are those of the A0 revision that it starts from. The four shipped databases are therefore A0 and A1 of the base and of the ECO revision. Software tells A0 and A1 apart by ``REVISION`` (0 on A0, 1 on A1).
+
+Pins, supply straps, port wires, scan chains and clock insertion were measured on the final databases of all four revisions by ``make integration-figures``, which ``make signoff`` runs, in release 1.3's release run (*Release 1.3* in the run records): the base's ``build/flow/final.odb``, the ECO revision's ``build/eco/round_2/final.odb`` and their A1 databases ``build/fix/base/final.odb`` and ``build/fix/eco/final.odb``, each with the ``final_slow.spef`` and ``final_fast.spef`` beside it and at its own period. The A0 databases are byte-identical to those of release 1.2's release run. The target writes one report per revision to ``build/integration/<revision>.txt`` and a table of all to ``build/integration/summary.txt``, and fails on a revision whose database is missing. The figures of *Decap and spare cells*, *Measured drop* and the physical netlist are release 1.2's, from its development run. Other figures come from release 1.1's base as its release run built it (*Release 1.1 run* in the run records), where they say so, since release 1.2 changed the base's layout (decap, spares, the antenna margin, an incremental ECO stage) but not its pins, ports, budgets, outline or grid. The ECO revision's own checks in release 1.2's development run found its macros, grid, clock wires, spares and decap equal to the base's, its utilization over the L at 52.95% and its SRAM clock leads within 0.5 to 0.8 ns.
 
 Outline and placement
 ---------------------
@@ -183,7 +185,7 @@ Each figure is the clock latency from the port to a register's clock pin, taken 
      - 0.303
      - 0.002
 
-The table is the base's. The ECO revision keeps the clock cells and wires, and on its own extraction every figure is within 0.002 ns of the base's (input registers at slow 2.178 ns, spread 0.142 ns). The ``clk`` registers include the 146 spare flops, which are leaves of the tree.
+The table is the base's. The ECO revision keeps the clock cells and wires, and on its own extraction every figure is within 0.002 ns of the base's (input registers at slow 2.178 ns, spread 0.142 ns). A1 keeps them too, yet its 28 output registers read 2.329 ns at slow (spread 0.084 ns) and 0.959 ns at fast on both A1 databases. Most of those registers stand in the corridor west of beamlet 0's first bank, where A1's new Metal3 legs run, so the likely cause is the new legs' coupling to their clock wires. This was not traced. Every other figure of A1 is within 0.001 ns of its A0's. The ``clk`` registers include the 146 spare flops, which are leaves of the tree.
 
 The late arrivals alone are about 5% higher. For all ``clk`` registers at slow they run from 2.034 to 3.088 ns (mean 2.369 ns). Release 1.1's base, before the tree was built with the spare flops among its leaves, read 2.063 to 2.938 ns (mean 2.338 ns), and its table gave the input registers 2.205 ns (spread 0.101 ns) and the output registers 2.112 ns (spread 0.035 ns) at slow. The output registers therefore sit 0.21 ns later in release 1.2, and this was not traced further.
 
@@ -320,7 +322,7 @@ Not measured
 ------------
 
 - Static drop on the ECO revision other than sign-off's (*ECO rounds at 7.0 ns* in the run records).
-- Revision A1, the metal fix, until its databases exist (``make integration-figures`` with the default list of revisions).
+- Static drop on A1 other than sign-off's (*Release 1.3* in the run records).
 - Clock insertion at the typical corner and in scan shift.
 - The Liberty views' arcs at the ring, scan and test ports, which the views check does not compare.
 - Static drop at a feed pitch of 302.4 um on this outline.

@@ -1,5 +1,74 @@
-Forssa-CCE release 1.2
+Forssa-CCE release 1.3
 ======================
+
+Release 1.3 hands chip integration four databases of ``forssa_cce`` in IHP SG13G2: revision A0 of the base at
+138 MHz (7.25 ns) and of the ECO revision at 143 MHz (7.0 ns), as release 1.2 shipped them, and revision A1 of each,
+made from it by a metal-only fix on the spare cells. The base layers (wells, implants, active, poly, contacts) of
+each A1 are those of its A0, and so are the cells, pins, grid, clock tree and every layer from Via3 up. The frozen
+RTL (d3e79eb), the outline, the port budgets and the L-shaped abstract are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - database
+     - ``clk``
+     - sign-off line
+   * - base A0
+     - ``build/flow/final.odb``
+     - 7.25 ns
+     - ``SIGNOFF PASS forssa_cce: 29 passed`` (release 1.2)
+   * - ECO A0 (round 2)
+     - ``build/eco/round_2/final.odb``
+     - 7.0 ns
+     - ``SIGNOFF PASS forssa_cce_eco-round_2: 30 passed`` (release 1.2)
+   * - base A1
+     - ``build/fix/base/final.odb``
+     - 7.25 ns
+     - ``SIGNOFF PASS forssa_cce_fix-base: 30 passed`` (development run)
+   * - ECO A1
+     - ``build/fix/eco/final.odb``
+     - 7.0 ns
+     - ``SIGNOFF PASS forssa_cce_fix-eco: 30 passed`` (development run)
+
+What changed from 1.2, and why
+------------------------------
+
+- Difference range (*Forssa-CCE specification*, section *Metal revision A1*). A black test pixel against an average
+  of 4,093 to 4,095, which needs dose weights summing to 257 or more, gave -512, and the defect clusterer's ten-bit
+  magnitude loses it. On A1 a difference of -512 leaves as -511, so the range is -511 to +510. The flag and the sign
+  extension are unchanged.
+- ``REVISION`` register. Ring address 0x03 reads the metal revision in bits 3:0, 1 on A1. A0 reads 0 there as an
+  unlisted address, so software tells the two apart without a change to ``INFO``.
+- The fix takes 29 of the 949 spare gates, in groups 4, 13, 14 and 15, and no spare flop. It changes Metal1, Via1,
+  Metal2, Via2 and Metal3 only (five masks), and no cell is added, removed, moved or resized. Sign-off's
+  equivalence check proves each A1 against the synthesis of the patched RTL.
+- The ECO rounds' antenna rounds and finishing now run in sessions of their own, and one procedure legalizes new
+  cells beside the held clock wires for the base's ECO stage and the rounds. Every A0 database is byte-identical to
+  release 1.2's.
+- ``make integration-figures`` measures pins, straps and clock insertion on all four databases. A1's output
+  registers of ``clk`` read 0.005 ns later at slow than A0's.
+- The README of release 1.2 gave the ECO revision's setup slack at the typical and fast corners as +2.761 and
+  +3.303 ns. Its release run's report reads +2.122 and +2.521 ns, and those are the figures here.
+
+What stays open
+---------------
+
+- The kit's metal density rules were not run, and DRC and LVS take the SRAMs as black boxes.
+- No dynamic drop was analyzed, and the decap holds 1.48 nF against the working estimate of 2.12 nF.
+- The mend stage still runs its antenna rounds in its routing session. The rounds' undo of an edit blocked by a
+  held clock wire has not been seen to finish.
+- The static drop is release 1.2's, traced there to a clock buffer at a rail end and a solver mesh gap by
+  inference.
+- The fix's legs to group 15 are about 560 um of Metal3 on beamlet 0's ``dif5`` registers. The worst new path
+  holds +3.87 ns at 7.0 ns and the stricter antenna reading finds no gate above 200, but a later fix near the
+  output registers finds little left there: groups 13 and 14 keep two gates each, group 15 seven, and all three
+  their flops.
+- No fix that needs a register has been tried on the spare flops.
+
+Release 1.2
+-----------
+
 
 Release 1.2 hands chip integration the same two revisions of ``forssa_cce`` in IHP SG13G2 as release 1.1, the base
 at 138 MHz (7.25 ns) and the ECO revision ``forssa_cce_eco`` at 143 MHz (7.0 ns), with the base's layout revised for
@@ -7,7 +76,7 @@ production: it now carries decoupling capacitance and spare cells. The RTL (froz
 pins, the halo, the port budgets and the L-shaped abstract are those of release 1.1.
 
 What changed from 1.1, and why
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Decoupling capacitance (*Forssa-CCE specification*, section *Decoupling capacitance*). Release 1.1 placed plain
   fill only. The base now holds 1.481 nF in 44,187 ``sg13g2_decap_8`` and ``_4`` cells, sized by charge balance
@@ -35,7 +104,7 @@ What changed from 1.1, and why
   fill, decap and spares (release 1.1: 2,037 of 50,939).
 
 Contents
---------
+~~~~~~~~
 
 As release 1.1: the RTL, testbench, reference model and cases; constraints for both modes; the flow from synthesis
 to GDS (``flow/``), the ECO rounds (``eco/``); sign-off configurations of both levels; and the hand-off views of each
@@ -44,7 +113,7 @@ slow, typical and fast, netlists, resolved SDC). The physical netlists carry the
 integration notes* give the decap total and where the spare list is.
 
 Runs behind it
---------------
+~~~~~~~~~~~~~~
 
 The figures come from the development run of commit 87c61db's flow on 8 threads, from the floorplan on, in the
 project's build folder (*Release 1.2* in the run records). Its sign-off runs wrote ``runs/signoff.csv``:
@@ -71,7 +140,7 @@ byte-identical to the development run's (``cmp``). With the release bars:
 - The stricter antenna reading of both final GDS files: no gate above 200.
 
 Release 1.1 for comparison
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +189,7 @@ Release 1.1 for comparison
      - each round passes with its own row
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - The kit's metal density rules were not run. The block has no fill of its own; the chip adds it.
 - DRC and LVS take the SRAMs as the kit's black boxes, and their timing is the kit's Liberty, so figures that rest

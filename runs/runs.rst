@@ -376,3 +376,23 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - 52.95%; 130 cells touched; PASS, 30 passed
      - *Release 1.2*
+   * - release 1.3 fix development run, base A1
+     - 71b78e9
+     - sign-off
+     - +0.110 (func, slow)
+     - 0
+     - +0.019 at fast, +0.197 at slow
+     - 0
+     - 0 (kit deck)
+     - 29 spares used, 5 masks changed; PASS, 30 passed (recording)
+     - *Release 1.3*
+   * - release 1.3 fix development run, ECO A1
+     - 71b78e9
+     - sign-off
+     - +0.114 (func, slow, 7.0 ns)
+     - 0
+     - +0.064 at fast, +0.197 at slow
+     - 0
+     - 0 (kit deck)
+     - 29 spares used, 5 masks changed; PASS, 30 passed (recording)
+     - *Release 1.3*

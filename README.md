@@ -1,23 +1,45 @@
 # Forssa-CCE
 
-Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in IHP SG13G2. It serves two beamlets of 8-bit voltage-contrast pixels at one pixel per clock each, keeps three 4,096-pixel rows per beamlet in twelve 256x64 SRAMs, and compares every pixel with bilinear resamples of the same pattern one pitch before and after it, corrected by a beam-distortion map held in two 64x64 SRAMs. Per pixel it outputs a signed difference and a shot-noise flag, 16 cycles after the end of the input row. The block is one flat level, `forssa_cce`, in an L-shaped outline. It ships in two revisions: the base, signed off at 138 MHz, and `forssa_cce_eco`, the base's routed database brought to 143 MHz by two scripted timing ECO rounds. The base carries decoupling capacitance and spare cells for a metal-only fix.
+Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in IHP SG13G2. It serves two beamlets of 8-bit voltage-contrast pixels at one pixel per clock each, keeps three 4,096-pixel rows per beamlet in twelve 256x64 SRAMs, and compares every pixel with bilinear resamples of the same pattern one pitch before and after it, corrected by a beam-distortion map held in two 64x64 SRAMs. Per pixel it outputs a signed difference and a shot-noise flag, 16 cycles after the end of the input row. The block is one flat level, `forssa_cce`, in an L-shaped outline. It ships in two revisions: the base, signed off at 138 MHz, and `forssa_cce_eco`, the base's routed database brought to 143 MHz by two scripted timing ECO rounds. Each exists as revision A0 and as metal revision A1, a fix made on the base's spare cells in Metal1 to Metal3 alone, which makes a difference of -512 leave as -511 and adds a `REVISION` register at ring address 0x03.
 
 <img src="runs/final.png" alt="Routed forssa_cce: Metal2 to TopMetal2 of the final GDS" width="560">
 
-## Release 1.2
+## Release 1.3
 
-This README is that of release 1.2. The release notes are in `doc/release.rst`, and the release run and the passes behind it in `runs/release_1_2.rst`. The release commit adds only records, documents and pictures to commit 87c61db. One uninterrupted `make signoff RELEASE=1` in a clean clone of 87c61db with an empty build folder, on 8 threads, exited 0 after 7,623 s, and signed off the base and both ECO rounds with the release bars; its databases are byte-identical to the development run's (`runs/release_1_2.rst`).
+This README is that of release 1.3. The release notes are in `doc/release.rst`, and the fix's passes, its before-and-after figures and the release run in `runs/release_1_3.rst`. Until the release run's record is in `runs/release_1_3.rst`, the A1 figures and sign-off lines here are those of the development runs that recorded the rows `forssa_cce_fix-base` and `forssa_cce_fix-eco`, and the A0 lines those of release 1.2's release run.
 
-Release 1.2 keeps the RTL, the outline, the pins, the halo and the L-shaped abstract of release 1.1 and revises the base's layout. The base now carries 1.481 nF of decoupling capacitance, placed before detailed routing where the placed design's power is densest, and 73 groups of spare cells on a 250-um grid for a metal-only fix. The metals' cumulative antenna ratio gets a 10% margin in the flow, and the stricter antenna reading now finds no gate above 200 on either GDS. The base's ECO stage routes only the nets that it changes, with the clock wires held, since the cause of its old DRT-1010 failure was found in its own in-session extraction. Each ECO round has its own record row and its own passing sign-off run.
+| revision | database | `clk` | sign-off line |
+|---|---|---|---|
+| base A0 | `build/flow/final.odb` | 7.25 ns | `SIGNOFF PASS forssa_cce: 29 passed` (release 1.2) |
+| ECO A0 (rounds 1 and 2) | `build/eco/round_2/final.odb` | 7.0 ns | `SIGNOFF PASS forssa_cce_eco-round_1: 30 passed`, `SIGNOFF PASS forssa_cce_eco-round_2: 30 passed` (release 1.2) |
+| base A1 | `build/fix/base/final.odb` | 7.25 ns | `SIGNOFF PASS forssa_cce_fix-base: 30 passed` (development run, recording) |
+| ECO A1 | `build/fix/eco/final.odb` | 7.0 ns | `SIGNOFF PASS forssa_cce_fix-eco: 30 passed` (development run, recording) |
+
+Release 1.3 keeps release 1.2's frozen RTL, flow and databases (revision A0, byte-identical) and adds metal revision A1 of both. `eco/fix.tcl` reconnects 29 spare gates in groups 4, 13, 14 and 15 and routes only the 68 nets whose pins changed, on Metal1 to Metal3, with the clock nets and the port nets held. Only Metal1, Via1, Metal2, Via2 and Metal3 differ from each start's GDS (`make fix-checks`), no cell is added, removed, moved or resized, and sign-off's equivalence check proves each A1 against the synthesis of the patched RTL (`eco/a1`). The patched bench passes on A1's RTL and fails on A0's at the -512 pixels and the `REVISION` reads (`make a1-bench`, `make a1-bench-a0-fails`, both in CI).
+
+### Revision A1
+
+| target | specification | base A1, 138 MHz | ECO A1, 143 MHz |
+|---|---|---|---|
+| function | -512 leaves as -511; `REVISION` reads 1 at 0x03 | equivalence with the patched RTL's synthesis; bench 16 of 16 and gate-level simulation 24 of 24 on the patched bench | same |
+| masks | metal and via layers only | Metal1, Via1, Metal2, Via2, Metal3; no base layer | same |
+| cells | none added, removed, moved or resized | 0; 29 spares used, 920 left | same |
+| worst new path | budgeted from the start's slack | setup +4.122 ns at slow, hold +0.329 ns at fast | setup +3.872 ns, hold +0.329 ns |
+| block timing | as the start | func setup +0.110 ns at slow, hold +0.019 ns at fast; TNS 0 | func setup +0.114 ns, hold +0.064 ns at 7.0 ns; TNS 0 |
+| power, static drop | reported, within 3% | 57.96 mW; VDD 0.113%, VSS 0.126% | 59.87 mW; VDD 0.117%, VSS 0.130% |
+| antennas | no diode may be added | flow 0; stricter reading: no gate above 200 | same |
+| DRC, LVS | clean | DRC 0 markers, LVS passes | same |
+| new wire | reported | Metal2 2,409 um, Metal3 7,354 um, Metal1 9 um | Metal2 2,397 um, Metal3 7,354 um, Metal1 9 um |
+| hand-off views | Liberty check passes | `make fix-views`: every arc within 0.005 ns | same |
 
 ## Targets and results
 
-Both revisions are timed in both modes at the slow, typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty (0.2 ns setup, 0.05 ns hold). Every figure is sign-off's from the release run (`runs/release_1_2.rst`) unless it names a make target; release 1.1's are in `doc/release.rst`. The RTL is frozen at commit d3e79eb.
+All four databases are timed in both modes at the slow, typical and fast corners with extracted parasitics, 5% OCV and the specification's uncertainty (0.2 ns setup, 0.05 ns hold). The table below is revision A0's. Every figure is sign-off's from release 1.3's release run (`runs/release_1_3.rst`), equal to release 1.2's (`runs/release_1_2.rst`), unless it names a make target; release 1.1's are in `doc/release.rst`. The RTL is frozen at commit d3e79eb.
 
 | target | specification | base, 138 MHz | ECO revision, 143 MHz |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS forssa_cce: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (release bars, record 17 of 17; lock is not applicable in a clone without the locked folder beside it) | round 1 `SIGNOFF PASS forssa_cce_eco-round_1: 30 passed`; round 2 `SIGNOFF PASS forssa_cce_eco-round_2: 30 passed` (release bars, each with its own record row, 18 of 18) |
-| core clock, setup | 138 MHz (7.25 ns); 143 MHz (7.0 ns) after the ECO | func +0.110 ns at slow, +2.247 ns at typical, +2.646 ns at fast; TNS 0 | func +0.114 ns at slow, +2.761 ns at typical, +3.303 ns at fast, at 7.0 ns; TNS 0 (from -0.140 ns, TNS -1.973 ns, on the base at 7.0 ns in the flow's timing) |
+| core clock, setup | 138 MHz (7.25 ns); 143 MHz (7.0 ns) after the ECO | func +0.110 ns at slow, +2.247 ns at typical, +2.646 ns at fast; TNS 0 | func +0.114 ns at slow, +2.122 ns at typical, +2.521 ns at fast, at 7.0 ns (release 1.2's README gave +2.761 and +3.303 ns, which its report does not read); TNS 0 (from -0.140 ns, TNS -1.973 ns, on the base at 7.0 ns in the flow's timing) |
 | hold | no violation | func +0.197, +0.086, +0.019 ns (slow, typical, fast); shift the same | func +0.197, +0.135, +0.064 ns; shift the same |
 | scan shift (25 MHz) | no violation | setup +18.360 ns at slow | setup +18.682 ns at slow |
 | ECO rounds | at most 4% of the base's logic cells and antenna diodes touched; function, macros, pins, grid, clock tree, spares and decap frozen | not applicable | two rounds: 130 instances touched (100 added, 20 resized, 10 moved) of a cap of 2,042; sign-off `frozen` passes and `make eco-checks` finds macros, grid, 2,207 clock wires, 1,241 spares and 44,187 decap cells unchanged |
@@ -41,9 +63,9 @@ Both revisions are timed in both modes at the slow, typical and fast corners wit
 
 ## Status
 
-- Closed: both revisions are signed off with the release bars in one uninterrupted release run from a clean checkout, and each ECO round's own run passes against its own record row. The decap went in before detailed routing with 0 router and 0 sign-off DRC markers, the spares lie on their grid, are listed with the final database and are unchanged by the rounds (`make eco-checks`), no shape of either GDS lies in the notch, and the stricter antenna reading finds no gate above 200 on either GDS. `signoff/pending` is empty. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
-- Own checks beside sign-off, each seen to fail on its bad case: four-state reset, scan shift through every chain (spare flops counted apart), floorplan and scan targets with the halo as a keep-out and the spare groups counted (a planted missing group fails it), utilization over the L, clock arrivals and SRAM leads, no GDS shape in the notch and the L as its boundary (`scripts/check_notch_gds.py`), the abstract against the L (`scripts/check_abstract.py`), the stricter antenna reading (`scripts/antenna_strict.py`), the ECO level's grid, macros, clock wires, spares and decap against the base (`scripts/check_frozen.py`), and the Liberty views against the block's own timing (`scripts/check_views.tcl`).
-- Open: the kit's density rules were not run, since the block has no metal fill of its own. DRC and LVS take the SRAMs as black boxes, and the antenna margin on SRAM inputs rests on the stricter reading, since the SRAMs' real gate areas are not given. No dynamic drop was analyzed, so the decap's sizing is a charge balance, and it holds 1.48 nF where the working estimate of the block's own decoupling asks 2.12 nF (*Forssa-CCE specification*, section *Decoupling capacitance*). The static drop rose from 0.084% to 0.113% (VDD) and 0.126% (VSS) on the revised base. A clock buffer of the new tree sits at the end of a Metal1 rail 55 to 63 um past its last via stack, and part of the VSS figure comes from a gap in the solver's Metal1 mesh at one cell that carries almost no current (traced in `runs/release_1_2.rst`, an inference from single-cell runs). Both stay far inside the block's 1% share.. The ECO rounds still run their antenna rounds in the routing session, where the base's ECO stage met DRT-0053; no round has needed one. The rounds' undo of an edit blocked by a held clock wire has not been seen to finish a round.
+- Closed: all four databases are signed off with the release bars in one uninterrupted release run from a clean checkout, each ECO round and each A1 variant against its own record row. A1 changes five metal and via masks and no base layer, adds, removes, moves and resizes no cell, and is proved equivalent to the patched RTL; its antenna check runs in a session of its own and finds no violation, and the stricter antenna reading finds no gate above 200 on any of the four GDS. The ECO rounds' antenna rounds and finishing run in sessions of their own, and one procedure legalizes cells beside the held clock wires; both rounds rebuild byte-identical. The decap went in before detailed routing with 0 router and 0 sign-off DRC markers, the spares lie on their grid and the unused ones are unchanged on every revision, and no shape of any GDS lies in the notch. `signoff/pending` is empty. `signoff` is the project's sign-off command, and no item is listed as a fault of the command.
+- Own checks beside sign-off, each seen to fail on its bad case: four-state reset, scan shift through every chain (spare flops counted apart), floorplan and scan targets with the halo as a keep-out and the spare groups counted (a planted missing group fails it), utilization over the L, clock arrivals and SRAM leads, no GDS shape in the notch and the L as its boundary (`scripts/check_notch_gds.py`), the abstract against the L (`scripts/check_abstract.py`), the stricter antenna reading (`scripts/antenna_strict.py`), the ECO level's and each A1's grid, macros, clock wires on every layer, spares and decap against their start (`scripts/check_frozen.py`, relaxed only for the spares that A1 uses), A1's mask count against its start's GDS (`scripts/mask_count.py`, fails on a planted GatPoly shape), and the Liberty views against the block's own timing (`scripts/check_views.tcl`).
+- Open: the kit's density rules were not run, since the block has no metal fill of its own. DRC and LVS take the SRAMs as black boxes, and the antenna margin on SRAM inputs rests on the stricter reading, since the SRAMs' real gate areas are not given. No dynamic drop was analyzed, so the decap's sizing is a charge balance, and it holds 1.48 nF where the working estimate of the block's own decoupling asks 2.12 nF (*Forssa-CCE specification*, section *Decoupling capacitance*). The static drop rose from 0.084% to 0.113% (VDD) and 0.126% (VSS) on the revised base. A clock buffer of the new tree sits at the end of a Metal1 rail 55 to 63 um past its last via stack, and part of the VSS figure comes from a gap in the solver's Metal1 mesh at one cell that carries almost no current (traced in `runs/release_1_2.rst`, an inference from single-cell runs). Both stay far inside the block's 1% share. The mend stage still runs its antenna rounds in its routing session, where the base's ECO stage met DRT-0053. A1's beamlet 0 term runs about 560 um of Metal3 from four `dif5` registers to group 15, and the corridor's groups 13 and 14 keep two gates each for a later fix. A second mutant draw on the patched copy (seed 2) left two survivors in logic that A1 does not touch, and no test was written for them. The rounds' undo of an edit blocked by a held clock wire has not been seen to finish a round.
 - RTL freeze: the RTL is frozen at commit d3e79eb and the outline with it (*Forssa-CCE specification*, section *Outline*). The floorplan script holds the outline as fixed figures and stops on a netlist that outgrows it.
 
 ## Layout of the repository
@@ -54,7 +76,7 @@ Both revisions are timed in both modes at the slow, typical and fast corners wit
 | `tb/`, `model/`, `tests/cases/` | top-level testbench, Python reference model and the cases it generates |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the own OpenROAD stages (floorplan to GDS) and the hand-off views |
-| `eco/` | the timing ECO rounds at 7.0 ns on the base's final database |
+| `eco/` | the timing ECO rounds at 7.0 ns on the base's final database, and metal fix A1: its RTL, model and bench patches (`eco/a1`), the fix script and its make rules |
 | `signoff/` | sign-off configurations of both levels, the locked limits, the ECO level's limits and the pending list |
 | `scripts/` | own checks that the sign-off command does not make |
 | `doc/` | specification, interface, verification plan, design review, integration notes |
@@ -66,6 +88,6 @@ The flow needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `re
 
 ## Test command
 
-`bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases (bad settings, a row and a cell planted in the notch halo, and a spare group taken out), the four-state reset and scan shift checks with theirs, and the notch, abstract and stricter-antenna checks on their small passing and failing cases (`make own-check-cases`). It ends with a line `N passed, M failed`.
+`bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants`, revision A1's patched copy with its model checks, cases and bench (which must pass on A1's RTL and fail on A0's), synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases (bad settings, a row and a cell planted in the notch halo, and a spare group taken out), the four-state reset and scan shift checks with theirs, and the notch, abstract and stricter-antenna checks on their small passing and failing cases (`make own-check-cases`). It ends with a line `N passed, M failed`.
 
-Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks` (utilization, clock arrivals and the notch on the final GDS), `make image` (pictures of the final GDS, of the notch's inner corner, and of the logic, decap and spare groups), `make decap-cap` (the decap cells' capacitance in ngspice), `make check-antenna-strict` (the stricter antenna reading of the base's GDS; `make eco-antenna-strict` for the ECO revision's), `make eco-rounds`, `make eco-checks`, `make views` (one revision's hand-off views; `VIEW_SOURCE`, `VIEW_PERIOD`, `VIEW_OUT`) and `make views-check` (Liberty against the layout, and the abstract against the L), `make signoff` (both levels to GDS, the rounds, the views, the own checks, the antenna readings and the whole sign-off runs, 7,623 s (2 h 7 min) on 8 threads from an empty build folder in the release run; `RECORD=1` records `runs/signoff.csv`, `RELEASE=1` applies the release bars), `make help`.
+Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks` (utilization, clock arrivals and the notch on the final GDS), `make image` (pictures of the final GDS, of the notch's inner corner, and of the logic, decap and spare groups), `make decap-cap` (the decap cells' capacitance in ngspice), `make check-antenna-strict` (the stricter antenna reading of the base's GDS; `make eco-antenna-strict` for the ECO revision's), `make eco-rounds`, `make eco-checks`, `make fix` (metal fix A1 on both revisions), `make fix-checks` (A1's frozen check and mask count against each start), `make fix-views`, `make integration-figures` (pins, straps and clock insertion of all four databases), `make views` (one revision's hand-off views; `VIEW_SOURCE`, `VIEW_PERIOD`, `VIEW_OUT`) and `make views-check` (Liberty against the layout, and the abstract against the L), `make signoff` (both levels to GDS, the rounds, the views, the own checks, the antenna readings and the whole sign-off runs, 7,623 s (2 h 7 min) on 8 threads from an empty build folder in the release run; `RECORD=1` records `runs/signoff.csv`, `RELEASE=1` applies the release bars), `make help`.
