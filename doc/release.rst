@@ -13,23 +13,27 @@ RTL (d3e79eb), the outline, the port budgets and the L-shaped abstract are uncha
    * - revision
      - database
      - ``clk``
-     - sign-off line
+     - sign-off line of the release run
    * - base A0
      - ``build/flow/final.odb``
      - 7.25 ns
-     - ``SIGNOFF PASS forssa_cce: 29 passed`` (release 1.2)
+     - ``SIGNOFF PASS forssa_cce: 29 passed``
    * - ECO A0 (round 2)
      - ``build/eco/round_2/final.odb``
      - 7.0 ns
-     - ``SIGNOFF PASS forssa_cce_eco-round_2: 30 passed`` (release 1.2)
+     - ``SIGNOFF PASS forssa_cce_eco-round_2: 30 passed`` (round 1: 30 passed)
    * - base A1
      - ``build/fix/base/final.odb``
      - 7.25 ns
-     - ``SIGNOFF PASS forssa_cce_fix-base: 30 passed`` (development run)
+     - ``SIGNOFF PASS forssa_cce_fix-base: 30 passed``
    * - ECO A1
      - ``build/fix/eco/final.odb``
      - 7.0 ns
-     - ``SIGNOFF PASS forssa_cce_fix-eco: 30 passed`` (development run)
+     - ``SIGNOFF PASS forssa_cce_fix-eco: 30 passed``
+
+The sign-off lines are those of one uninterrupted ``make signoff RELEASE=1`` in a clean clone of commit c83c769, on
+8 threads, which exited 0 after 10,886 s with the release bars and every run's record passing (*Release 1.3* in the
+run records). Lock is not applicable in such a clone.
 
 What changed from 1.2, and why
 ------------------------------

@@ -361,16 +361,51 @@ Release run
 -----------
 
 One uninterrupted ``make signoff RELEASE=1`` in a clean clone of commit c83c769 with an empty build folder, on 8
-threads, started at 00:07 UTC. Its record follows when it ends.
+threads, started at 00:07 UTC and exited 0 after 10,886 s (3 h 1 min; release 1.2's took 7,623 s without the fix).
+The stages that changed or are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - ECO round 1: routing, antenna session, finish
+     - 429 + 15 + 26
+   * - ECO round 2: routing, antenna session, finish
+     - 446 + 15 + 27
+   * - fix base, fix eco (``eco/fix.tcl``)
+     - 466, 469
+
+``route.odb``, ``eco_routed.odb``, the base's, both rounds' and both variants' ``final.odb`` and the base's
+``routed.odb`` of the fix are byte-identical to the development run's (``cmp``), and the A0 databases to release
+1.2's, so every figure in this record and in the README is the release run's too. ``build/integration/summary.txt``
+is the same file as in the development run. The last lines:
+
+.. code-block:: text
+
+   build/signoff/antenna_base.log: ANTENNA STRICT PASS
+   build/signoff/antenna_eco.log: ANTENNA STRICT PASS
+   build/signoff/forssa_cce.log: SIGNOFF PASS forssa_cce: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   build/signoff/forssa_cce_eco_round_1.log: SIGNOFF PASS forssa_cce_eco-round_1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   build/signoff/forssa_cce_eco_round_2.log: SIGNOFF PASS forssa_cce_eco-round_2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   build/signoff/forssa_cce_fix_base.log: SIGNOFF PASS forssa_cce_fix-base: 30 passed; not applicable: lock, rebuilt, levels, faults
+   build/signoff/forssa_cce_fix_eco.log: SIGNOFF PASS forssa_cce_fix-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   build/signoff/antenna_fix_base.log: ANTENNA STRICT PASS
+   build/signoff/antenna_fix_eco.log: ANTENNA STRICT PASS
+
+Each record check passed (17 of 17 for the base and both variants, 18 of 18 for each round). Lock is not
+applicable in a clone without the locked folder beside it. The stricter antenna reading reported no gate shape at
+all on any of the four GDS (0 above 200, 0 above 220). The mask count read five changed masks and no base layer on
+both variants, and the frozen check 0 differences.
 
 What failed or went unchecked
 -----------------------------
 
 - The first two routing passes of the fix failed as above. No other stage failed.
 - The rows of ``forssa_cce_fix-base`` and ``forssa_cce_fix-eco`` come from whole recording runs of the development
-  databases; the release run applied the release bars to all five.
+  databases, which the release run's databases equal byte for byte.
 - The kit's density rules were not run, and the SRAMs stay black boxes in DRC and LVS.
-- No dynamic drop was analyzed for A1's new legs; the static drop is unchanged to the figure reported.
+- No dynamic drop was analyzed for A1's new legs. The static drop reads the same as A0's to the figure reported.
 - The spare flops were not used, so no fix that needs a register has been tried on them.
 - A second draw of mutants (seed 2) on the patched copy left two survivors in logic that A1 does not touch,
   ``head_job`` stuck at 1 in ``cce_fetch_stream`` and ``rst`` stuck at 0 in the status transfer of

@@ -396,3 +396,23 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - 29 spares used, 5 masks changed; PASS, 30 passed (recording)
      - *Release 1.3*
+   * - release 1.3 run, base and rounds with the release bars
+     - c83c769
+     - sign-off
+     - +0.110 (func, slow); rounds +0.114 (7.0 ns)
+     - 0
+     - +0.019 at fast; rounds +0.018, +0.064 at fast
+     - 0
+     - 0 (kit deck)
+     - databases byte-identical to release 1.2's; PASS, 29, 30 and 30 passed
+     - *Release 1.3*
+   * - release 1.3 run, A1 of base and of round 2 with the release bars
+     - c83c769
+     - sign-off
+     - +0.110 (func, slow); +0.114 (7.0 ns)
+     - 0
+     - +0.019 and +0.064 at fast
+     - 0
+     - 0 (kit deck)
+     - 29 spares, 5 masks, no base layer; PASS, 30 and 30 passed
+     - *Release 1.3*

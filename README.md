@@ -6,16 +6,16 @@ Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in
 
 ## Release 1.3
 
-This README is that of release 1.3. The release notes are in `doc/release.rst`, and the fix's passes, its before-and-after figures and the release run in `runs/release_1_3.rst`. Until the release run's record is in `runs/release_1_3.rst`, the A1 figures and sign-off lines here are those of the development runs that recorded the rows `forssa_cce_fix-base` and `forssa_cce_fix-eco`, and the A0 lines those of release 1.2's release run.
+This README is that of release 1.3. The release notes are in `doc/release.rst`, and the fix's passes, its before-and-after figures and the release run in `runs/release_1_3.rst`. The release commit adds only records and documents to commit c83c769. One uninterrupted `make signoff RELEASE=1` in a clean clone of c83c769 with an empty build folder, on 8 threads, exited 0 after 10,886 s (3 h 1 min) and signed off all four databases with the release bars. Every database it built is byte-identical to the development run's, and A0's to release 1.2's, so the figures below are the release run's.
 
 | revision | database | `clk` | sign-off line |
 |---|---|---|---|
-| base A0 | `build/flow/final.odb` | 7.25 ns | `SIGNOFF PASS forssa_cce: 29 passed` (release 1.2) |
-| ECO A0 (rounds 1 and 2) | `build/eco/round_2/final.odb` | 7.0 ns | `SIGNOFF PASS forssa_cce_eco-round_1: 30 passed`, `SIGNOFF PASS forssa_cce_eco-round_2: 30 passed` (release 1.2) |
-| base A1 | `build/fix/base/final.odb` | 7.25 ns | `SIGNOFF PASS forssa_cce_fix-base: 30 passed` (development run, recording) |
-| ECO A1 | `build/fix/eco/final.odb` | 7.0 ns | `SIGNOFF PASS forssa_cce_fix-eco: 30 passed` (development run, recording) |
+| base A0 | `build/flow/final.odb` | 7.25 ns | `SIGNOFF PASS forssa_cce: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (record 17 of 17) |
+| ECO A0 (rounds 1 and 2) | `build/eco/round_2/final.odb` | 7.0 ns | `SIGNOFF PASS forssa_cce_eco-round_1: 30 passed`, `SIGNOFF PASS forssa_cce_eco-round_2: 30 passed` (records 18 of 18) |
+| base A1 | `build/fix/base/final.odb` | 7.25 ns | `SIGNOFF PASS forssa_cce_fix-base: 30 passed; not applicable: lock, rebuilt, levels, faults` (record 17 of 17) |
+| ECO A1 | `build/fix/eco/final.odb` | 7.0 ns | `SIGNOFF PASS forssa_cce_fix-eco: 30 passed; not applicable: lock, rebuilt, levels, faults` (record 17 of 17); lock is not applicable in a clone without the locked folder beside it |
 
-Release 1.3 keeps release 1.2's frozen RTL, flow and databases (revision A0, byte-identical) and adds metal revision A1 of both. `eco/fix.tcl` reconnects 29 spare gates in groups 4, 13, 14 and 15 and routes only the 68 nets whose pins changed, on Metal1 to Metal3, with the clock nets and the port nets held. Only Metal1, Via1, Metal2, Via2 and Metal3 differ from each start's GDS (`make fix-checks`), no cell is added, removed, moved or resized, and sign-off's equivalence check proves each A1 against the synthesis of the patched RTL (`eco/a1`). The patched bench passes on A1's RTL and fails on A0's at the -512 pixels and the `REVISION` reads (`make a1-bench`, `make a1-bench-a0-fails`, both in CI).
+Release 1.3 keeps release 1.2's frozen RTL and databases (revision A0, rebuilt byte-identical by the revised rounds' flow) and adds metal revision A1 of both. `eco/fix.tcl` reconnects 29 spare gates in groups 4, 13, 14 and 15 and routes only the 68 nets whose pins changed, on Metal1 to Metal3, with the clock nets and the port nets held. Only Metal1, Via1, Metal2, Via2 and Metal3 differ from each start's GDS (`make fix-checks`), no cell is added, removed, moved or resized, and sign-off's equivalence check proves each A1 against the synthesis of the patched RTL (`eco/a1`). The patched bench passes on A1's RTL and fails on A0's at the -512 pixels and the `REVISION` reads (`make a1-bench`, `make a1-bench-a0-fails`, both in CI).
 
 ### Revision A1
 
@@ -38,7 +38,7 @@ All four databases are timed in both modes at the slow, typical and fast corners
 
 | target | specification | base, 138 MHz | ECO revision, 143 MHz |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS forssa_cce: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (release bars, record 17 of 17; lock is not applicable in a clone without the locked folder beside it) | round 1 `SIGNOFF PASS forssa_cce_eco-round_1: 30 passed`; round 2 `SIGNOFF PASS forssa_cce_eco-round_2: 30 passed` (release bars, each with its own record row, 18 of 18) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS forssa_cce: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (release bars, record 17 of 17) | round 1 `SIGNOFF PASS forssa_cce_eco-round_1: 30 passed`; round 2 `SIGNOFF PASS forssa_cce_eco-round_2: 30 passed` (release bars, each with its own record row, 18 of 18) |
 | core clock, setup | 138 MHz (7.25 ns); 143 MHz (7.0 ns) after the ECO | func +0.110 ns at slow, +2.247 ns at typical, +2.646 ns at fast; TNS 0 | func +0.114 ns at slow, +2.122 ns at typical, +2.521 ns at fast, at 7.0 ns (release 1.2's README gave +2.761 and +3.303 ns, which its report does not read); TNS 0 (from -0.140 ns, TNS -1.973 ns, on the base at 7.0 ns in the flow's timing) |
 | hold | no violation | func +0.197, +0.086, +0.019 ns (slow, typical, fast); shift the same | func +0.197, +0.135, +0.064 ns; shift the same |
 | scan shift (25 MHz) | no violation | setup +18.360 ns at slow | setup +18.682 ns at slow |
@@ -90,4 +90,4 @@ The flow needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `re
 
 `bash .ci/run` is what CI runs: the model checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants`, revision A1's patched copy with its model checks, cases and bench (which must pass on A1's RTL and fail on A0's), synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input cases (bad settings, a row and a cell planted in the notch halo, and a spare group taken out), the four-state reset and scan shift checks with theirs, and the notch, abstract and stricter-antenna checks on their small passing and failing cases (`make own-check-cases`). It ends with a line `N passed, M failed`.
 
-Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks` (utilization, clock arrivals and the notch on the final GDS), `make image` (pictures of the final GDS, of the notch's inner corner, and of the logic, decap and spare groups), `make decap-cap` (the decap cells' capacitance in ngspice), `make check-antenna-strict` (the stricter antenna reading of the base's GDS; `make eco-antenna-strict` for the ECO revision's), `make eco-rounds`, `make eco-checks`, `make fix` (metal fix A1 on both revisions), `make fix-checks` (A1's frozen check and mask count against each start), `make fix-views`, `make integration-figures` (pins, straps and clock insertion of all four databases), `make views` (one revision's hand-off views; `VIEW_SOURCE`, `VIEW_PERIOD`, `VIEW_OUT`) and `make views-check` (Liberty against the layout, and the abstract against the L), `make signoff` (both levels to GDS, the rounds, the views, the own checks, the antenna readings and the whole sign-off runs, 7,623 s (2 h 7 min) on 8 threads from an empty build folder in the release run; `RECORD=1` records `runs/signoff.csv`, `RELEASE=1` applies the release bars), `make help`.
+Other targets: `make bench` (all bench runs in Verilator), `make synth`, `make place`, `make gds`, `make layout-checks` (utilization, clock arrivals and the notch on the final GDS), `make image` (pictures of the final GDS, of the notch's inner corner, and of the logic, decap and spare groups), `make decap-cap` (the decap cells' capacitance in ngspice), `make check-antenna-strict` (the stricter antenna reading of the base's GDS; `make eco-antenna-strict` for the ECO revision's), `make eco-rounds`, `make eco-checks`, `make fix` (metal fix A1 on both revisions), `make fix-checks` (A1's frozen check and mask count against each start), `make fix-views`, `make integration-figures` (pins, straps and clock insertion of all four databases), `make views` (one revision's hand-off views; `VIEW_SOURCE`, `VIEW_PERIOD`, `VIEW_OUT`) and `make views-check` (Liberty against the layout, and the abstract against the L), `make signoff` (both levels and their A1 to GDS, the rounds, the views, the own checks, the antenna readings and the whole sign-off runs, with both A1 variants, 10,886 s (3 h 1 min) on 8 threads from an empty build folder in release 1.3's release run; `RECORD=1` records `runs/signoff.csv`, `RELEASE=1` applies the release bars), `make help`.
