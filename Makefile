@@ -107,7 +107,7 @@ mask_count = mkdir -p $(dir $(3)) && /usr/bin/time -q -f "mask count: %e s, %M k
   $(PYTHON_EXE) scripts/mask_count.py $(1)/final.gds $(2)/final.gds --start-def $(1)/final.def --fix-def $(2)/final.def \
   --spares $(FLOW_BUILD)/spares.txt $(4) > $(3) 2>&1; status=$$?; cat $(3); test $$status -eq 0
 
-fix-masks-%: $(FIX_BUILD)/%/final.gds $(FIX_BUILD)/%/final.odb
+fix-masks-%: $(FIX_BUILD)/%/final.gds $(FIX_BUILD)/%/final.odb $(FLOW_BUILD)/spares.txt
 	@$(call mask_count,$(call fix_start,$*),$(FIX_BUILD)/$*,$(call FIX_CHECKS,$*)/masks.txt,--spares-used $(FIX_BUILD)/$*/spares_used.txt)
 
 # A GatPoly square added to the base's own GDS must fail the mask count, and nothing else may.

@@ -231,28 +231,6 @@ proc close_round {} {
   close $::summary
 }
 
-# The electrical mend (flow/mend.tcl) still runs its antenna rounds in the routing session and finishes there.
-proc close_routing {} {
-  if {![route_edits]} return
-  set rounds 0
-  while {[check_antennas -report_file $::reports/antennas.txt] > 0 && $rounds < 2} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    check_placement
-    global_connect
-    hold_clock_wires {}
-    detailed_route {*}$::route_args
-    release_clock_wires
-    incr rounds
-  }
-  set markers [route_markers]
-  set antennas [check_antennas -report_file $::reports/antennas.txt]
-  note "detailed route: $markers DRC markers, $antennas antenna violations"
-  if {$markers > 0} {
-    write_db $::eco_out/failed.odb
-    utl::error FLW 704 "routing after the edits did not converge: $markers markers left"
-  }
-}
-
 # LIMIT DRIVERS
 # Every driver over a slew or capacitance limit on the extracted wires gets a buffer of its own at its output, which
 # then drives the long wire and all the loads. Buffers and their nets are named after the prefix.
@@ -368,40 +346,3 @@ proc release_clock_wires {} {
   release_wires
 }
 
-# FILL, VIEWS AND EXTRACTION
-# The mend's finish, in its routing session, as the base's finishing stage does it (flow/finish.tcl): plain fill,
-# the DEF without the notch's obstructions and blockages, and one SPEF a corner with the extracted RC scaled by 12%.
-proc finish_round {} {
-  set added 0
-  set resized 0
-  set moved 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::before $name]} {
-      incr added
-    } elseif {[lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {[lindex [dict get $::before $name] 2] ne [$inst getLocation]} {
-      incr moved
-    }
-  }
-  note "cells after antenna repair: $added added, $resized resized, $moved moved, [expr {$added + $resized + $moved}] in all"
-
-  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  thaw_clock_tree
-  write_db $::eco_out/final.odb
-
-  write_layout_def $::eco_out/final.def
-  write_verilog -remove_cells $fill_cells $::eco_out/final.v
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $::eco_out/final_slow.spef
-  adjust_rc -res_factor 0.88 -cc_factor 0.88 -gndc_factor 0.88
-  write_spef $::eco_out/final_fast.spef
-  close $::summary
-}

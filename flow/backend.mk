@@ -32,19 +32,46 @@ $(FLOW_BUILD)/finish/final_slow.spef $(FLOW_BUILD)/finish/final_fast.spef: $(FLO
 # ELECTRICAL MEND
 # An ECO round at the base's period on the finished database: drivers still over a slew or capacitance limit get a
 # buffer at their output, the limits are repaired with a 10% margin, and only the changed nets are routed again, with
-# the clock wires held. It writes the base's final database, DEF, netlist and SPEF, and the list of spare cells.
-$(FLOW_BUILD)/final.odb: $(call stamp,$(FLOW_BUILD)/finish/final.odb $(FLOW_BUILD)/finish/final_slow.spef \
-    $(FLOW_BUILD)/finish/final_fast.spef flow/mend.tcl flow/spares.tcl eco/common.tcl flow/held_wires.tcl \
-    eco/clock_shapes.py flow/load.tcl \
-    flow/settings.tcl $(FUNC_SDC))
-	@mkdir -p $(FLOW_BUILD)/logs
-	@env $(STAGE_ENV) ECO_IN=$(FLOW_BUILD)/finish ECO_OUT=$(FLOW_BUILD) \
-	  /usr/bin/time -f "mend: %e s, %M kB peak" -o $(FLOW_BUILD)/logs/mend.time \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/mend.tcl > $(FLOW_BUILD)/logs/mend.log 2>&1 \
-	  || { tail -n 30 $(FLOW_BUILD)/logs/mend.log; rm -f $@; exit 1; }
-	@cat $(FLOW_BUILD)/logs/mend.time $(FLOW_BUILD)/reports/round.txt
+# the clock wires held. Like an ECO round it runs in three sessions in build/flow/mend: the repair and the routing
+# (flow/mend.tcl), the antenna rounds on its routed database (flow/eco_antenna.tcl), and fill, DEF, netlist and
+# extraction (flow/finish.tcl), whose results become the base's final database, DEF, netlist and SPEF. The spare list
+# is read from that database in a session of its own.
+MEND_BUILD = $(FLOW_BUILD)/mend
 
-$(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef $(FLOW_BUILD)/final.def $(FLOW_BUILD)/spares.txt: $(FLOW_BUILD)/final.odb
+$(MEND_BUILD)/eco_routed.odb: $(call stamp,$(FLOW_BUILD)/finish/final.odb $(FLOW_BUILD)/finish/final_slow.spef \
+    $(FLOW_BUILD)/finish/final_fast.spef flow/mend.tcl eco/common.tcl flow/held_wires.tcl eco/clock_shapes.py \
+    flow/load.tcl flow/settings.tcl $(FUNC_SDC))
+	@mkdir -p $(MEND_BUILD)/logs
+	@env $(STAGE_ENV) ECO_IN=$(FLOW_BUILD)/finish ECO_OUT=$(MEND_BUILD) \
+	  /usr/bin/time -f "mend: %e s, %M kB peak" -o $(MEND_BUILD)/logs/mend.time \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/mend.tcl > $(MEND_BUILD)/logs/mend.log 2>&1 \
+	  || { tail -n 30 $(MEND_BUILD)/logs/mend.log; rm -f $@; exit 1; }
+	@cat $(MEND_BUILD)/logs/mend.time $(MEND_BUILD)/reports/round.txt
+
+# The antenna rounds hold every clock net and the nets whose old wires an undone edit restored.
+$(MEND_BUILD)/eco.odb: $(call stamp,$(MEND_BUILD)/eco_routed.odb flow/eco_antenna.tcl flow/held_wires.tcl \
+    flow/load.tcl flow/settings.tcl)
+	@env $(STAGE_ENV) FLOW_BUILD=$(MEND_BUILD) ANTENNA_FREE= \
+	  ANTENNA_HELD="$$(ls $(MEND_BUILD)/held_shapes_*.txt 2>/dev/null)" \
+	  /usr/bin/time -f "mend antennas: %e s, %M kB peak" -o $(MEND_BUILD)/logs/eco_antenna.time \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco_antenna.tcl > $(MEND_BUILD)/logs/eco_antenna.log 2>&1 \
+	  || { tail -n 30 $(MEND_BUILD)/logs/eco_antenna.log; rm -f $@; exit 1; }
+	@cat $(MEND_BUILD)/logs/eco_antenna.time $(MEND_BUILD)/reports/eco_summary_antenna.txt
+
+$(FLOW_BUILD)/final.odb: $(call stamp,$(MEND_BUILD)/eco.odb flow/finish.tcl flow/load.tcl)
+	@env $(STAGE_ENV) FLOW_BUILD=$(MEND_BUILD) \
+	  /usr/bin/time -f "mend finish: %e s, %M kB peak" -o $(MEND_BUILD)/logs/finish.time \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/finish.tcl > $(MEND_BUILD)/logs/finish.log 2>&1 \
+	  || { tail -n 30 $(MEND_BUILD)/logs/finish.log; rm -rf $(MEND_BUILD)/finish; exit 1; }
+	@mv -f $(addprefix $(MEND_BUILD)/finish/,final.odb final.def final.v final_slow.spef final_fast.spef) \
+	  $(FLOW_BUILD)/ && rmdir $(MEND_BUILD)/finish
+	@cat $(MEND_BUILD)/logs/finish.time
+
+$(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/spares.txt: $(call stamp,$(FLOW_BUILD)/final.odb flow/spare_list.tcl flow/spares.tcl flow/load.tcl)
+	@env $(STAGE_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/spare_list.tcl \
+	  > $(FLOW_BUILD)/logs/spare_list.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/spare_list.log; rm -f $@; exit 1; }
 
 # FINAL TIMING
 # One session per mode, since the two constraint sets can't be swapped in one.
@@ -94,6 +121,6 @@ $(FLOW_BUILD)/reports/notch.png: $(FLOW_BUILD)/final.gds flow/notch_image.py
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
-final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/final_timing_func.txt $(FLOW_BUILD)/reports/final_timing_shift.txt
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/spares.txt $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/final_timing_func.txt $(FLOW_BUILD)/reports/final_timing_shift.txt
 gds: $(FLOW_BUILD)/final.gds
 image: $(FLOW_BUILD)/reports/final.png $(FLOW_BUILD)/reports/notch.png $(FLOW_BUILD)/reports/cells.png

@@ -34,9 +34,27 @@ run_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
 # Stages follow the contents of their inputs, not their dates. A stamp is rewritten only when its file or setting changes.
 stamp = $(patsubst %,$(FLOW_BUILD)/stamps/%.md5,$(1))
 
+# A SPEF's *DATE line changes with every extraction of the same wires, so a SPEF's stamp reads it without that line.
+stamp_sum = $(if $(filter %.spef,$(1)),grep -v '^\*DATE' $(1) | md5sum | sed 's|-$$|$(1)|',md5sum $(1))
+
 $(FLOW_BUILD)/stamps/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+	@$(call stamp_sum,$<) | cmp -s - $@ || $(call stamp_sum,$<) > $@
+
+# A SPEF that differs only in its *DATE line keeps its stamp, and one with another value gets a new one.
+STAMPS_CHECK = build/stamps-check
+.PHONY: stamps-check
+stamps-check:
+	@rm -rf $(STAMPS_CHECK) && mkdir -p $(STAMPS_CHECK)
+	@printf '*SPEF "IEEE 1481-1998"\n*DATE "Sat Dec 26 04:00:00 2026"\n*D_NET n1 0.5\n*END\n' > $(STAMPS_CHECK)/a.spef
+	@$(call stamp_sum,$(STAMPS_CHECK)/a.spef) > $(STAMPS_CHECK)/first.md5
+	@sed -i 's/04:00:00/05:30:00/' $(STAMPS_CHECK)/a.spef
+	@$(call stamp_sum,$(STAMPS_CHECK)/a.spef) | cmp -s - $(STAMPS_CHECK)/first.md5 \
+	  || { echo "stamps check: a new *DATE line changed the stamp"; exit 1; }
+	@sed -i 's/n1 0.5/n1 0.6/' $(STAMPS_CHECK)/a.spef
+	@! $(call stamp_sum,$(STAMPS_CHECK)/a.spef) | cmp -s - $(STAMPS_CHECK)/first.md5 \
+	  || { echo "stamps check: a changed capacitance kept the stamp"; exit 1; }
+	@echo "stamps check: passed"
 
 $(FLOW_BUILD)/stamps/settings.txt: FORCE
 	@mkdir -p $(@D)

@@ -29,7 +29,7 @@ view_stamp = $(patsubst %,$(VIEW_OUT)/stamps/%.md5,$(1))
 
 $(VIEW_OUT)/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+	@$(call stamp_sum,$*) | cmp -s - $@ || $(call stamp_sum,$*) > $@
 
 $(VIEW_OUT)/stamps/settings.txt: FORCE
 	@mkdir -p $(@D)
