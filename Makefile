@@ -7,12 +7,15 @@ SIGNOFF_BUILD := build/signoff
 
 include flow/flow.mk
 include tb/bench.mk
+include tb/power.mk
 -include flow/checks.mk
 -include flow/views.mk
 include eco/eco.mk
 include eco/a1.mk
 include eco/a1_synth.mk
 -include eco/fix.mk
+include flow/power.mk
+include flow/droop.mk
 
 # CASES
 # The committed cases must equal what the model makes of them now.
