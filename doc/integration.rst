@@ -243,6 +243,173 @@ Release 1.1's static drop was measured by its release run's sign-off of the base
 
 Both rails are well inside the block's 1%. Release 1.0's base read 1.72 mV (VDD) and 1.42 mV (VSS). The feed table and the grid under it are the same in both releases, and release 1.1's run fed all 352 crossings of each rail, which gives the same drop when each crossing is modelled as its whole 4 x 10 um footprint; release 1.0's higher reading could not be reproduced, and most likely some of its feed points never reached the solver. Release 1.2's base reads 1.35 mV (0.113%, VDD) at a clock buffer at (1777.88, 540.09) um and 1.51 mV (0.126%, VSS) at a buffer at (827.88, 794.18) um: a clock buffer of the new tree sits at the end of a Metal1 rail 66 um past its last via, and part of the VSS figure is an artefact of the solver's Metal1 mesh (*Release 1.2* in the run records). The figures are estimates where they concern the SRAMs, which enter as their abstract pins drawing the power of the kit's Liberty, so the drop inside an SRAM is not included. A pitch of 302.4 um was run only on an earlier, smaller outline (VDD 1.73 mV against 1.62 mV at 151.2 um) and not on this database.
 
+Power by class
+~~~~~~~~~~~~~~
+
+``make power-classes`` reads each revision's final database with the typical SPEF and the workload activity of that revision's sign-off run. This is the activity that sign-off's power figure uses, from the ``workload`` bench run on the final netlist, 591,836 ns or 81,632 cycles at 7.25 ns (``activity/activity.tcl`` in the run's folder). It writes each instance's power (``scripts/power_classes.tcl``) and sorts it into classes (``scripts/power_classes.py``). A register's clock-pin share is its power with every other pin held at its duty without toggles. An SRAM's clock-pin energy is split by the ``when`` conditions of its Liberty. The figures below are in mW at the typical corner. They come from ``make power-classes`` on the databases of commit 31d202b, which equal release 1.3's, with ``POWER_SIGNOFF`` set to release 1.3's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - A0 base
+     - A0 ECO
+     - A1 base
+     - A1 ECO
+   * - row-buffer SRAMs, read
+     - 0.636
+     - 0.635
+     - 0.636
+     - 0.635
+   * - row-buffer SRAMs, write
+     - 0.080
+     - 0.081
+     - 0.080
+     - 0.081
+   * - row-buffer SRAMs, enabled idle
+     - 0
+     - 0
+     - 0
+     - 0
+   * - row-buffer SRAMs, pins and leakage
+     - 0.450
+     - 0.458
+     - 0.450
+     - 0.458
+   * - map SRAMs
+     - 0.004
+     - 0.005
+     - 0.004
+     - 0.005
+   * - clock buffers, inverters and dummy loads
+     - 23.987
+     - 24.823
+     - 23.990
+     - 24.827
+   * - clock gates
+     - 0.124
+     - 0.128
+     - 0.124
+     - 0.128
+   * - register clock pins
+     - 25.172
+     - 26.094
+     - 25.172
+     - 26.093
+   * - SRAM clock pins, deselected
+     - 0.048
+     - 0.049
+     - 0.048
+     - 0.049
+   * - registers without their clock pins
+     - 3.139
+     - 3.193
+     - 3.157
+     - 3.212
+   * - logic gates
+     - 2.129
+     - 2.167
+     - 2.130
+     - 2.168
+   * - logic buffers and inverters
+     - 2.220
+     - 2.262
+     - 2.222
+     - 2.263
+   * - hold delay cells
+     - 0.032
+     - 0.037
+     - 0.032
+     - 0.037
+   * - tie cells, antenna diodes
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - spares
+     - 0.000
+     - 0.000
+     - 0.005
+     - 0.005
+   * - decap and fill leakage
+     - 0.033
+     - 0.033
+     - 0.033
+     - 0.033
+   * - sum
+     - 58.055
+     - 59.966
+     - 58.084
+     - 59.995
+   * - sign-off ``power_mw``
+     - 57.934
+     - 59.839
+     - 57.963
+     - 59.868
+
+The classes add up to sign-off's figure within 0.21% on every revision. The difference is in the registers behind the SRAMs' data outputs, whose input slew differs because sign-off reads its own copy of the SRAMs' typical Liberty and our target reads the flow platform's. The clock network takes 84% of the power, in two nearly equal parts: the tree's buffers with the switching of its wires and pins, and the registers' own clock pins. Per beamlet, the register clock pins take 11.56 and 11.57 mW on the base and the ring and core control 2.05 mW, the registers without their clock pins 1.58 and 1.55 mW, and the row-buffer SRAMs 0.58 and 0.59 mW. Flat synthesis numbers most logic cells, and the tree names its buffers after their nets, so logic and clock buffers are not split by beamlet.
+
+The SRAM rows are what the timer makes of the Liberty. It weights each clock condition with the product of the enables' duties, as if ``A_MEN``, ``A_WEN`` and ``A_REN`` were independent. In this design a read or a write always comes with ``A_MEN``, so the timer sees about a tenth of the access energy. Taken with the enables' joint duty, the row banks' reads draw 6.887 mW and their writes 0.840 mW on the base (7.005 and 0.870 mW on the ECO revision), and the maps 0.19 mW. The block's power in the workload is therefore about 65.2 mW on the base and 67.3 mW on the ECO revision, 7.3 to 7.4 mW above sign-off's figure. No limit rests on the power figure, and the static drop, which scales with it, stays near 0.14% against 3%.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+``make sram-accesses`` builds the bench with a monitor bound into the design (``tb/sram_monitor.sv``) and runs the workload at 7.25 ns and 7.0 ns. The monitor counts each macro's enable states at its clock edges, follows every pair that a fetch stream holds from its grant to the window, and fails when its counts do not add up. The figures are from the run at 7.25 ns (81,623 cycles after reset) on commit 31d202b. A read is always a pair read on both banks of a slot, a write enables one bank, and ``A_MEN`` is never high without a read or a write.
+
+.. list-table:: Accesses per 1,000 cycles, beamlet 0 (beamlet 1 within 0.2%)
+   :header-rows: 1
+
+   * - macro
+     - reads
+     - writes
+     - deselected
+   * - slot 0, each bank
+     - 94.4
+     - 9.4
+     - 896.2
+   * - slot 1, each bank
+     - 81.8
+     - 9.4
+     - 908.8
+   * - slot 2, each bank
+     - 75.5
+     - 6.3
+     - 918.2
+   * - map
+     - 15.7
+     - 0.8
+     - 983.5
+
+Each of the five fetch streams of a beamlet makes about 50 pair reads per 1,000 cycles, 125 per 1,000 output pixels (4,096 to 4,120 in the workload). Every sequential step of a stream reads again the word that it already holds as the second word of its last pair, so 20,472 of beamlet 0's 41,088 bank reads and 20,440 of beamlet 1's 41,024 are re-reads (49.8%). The test stream also drops the second word of every pair, 4,096 bank reads a beamlet. The only steps that are not to the next word are the mirror switches, one per reference and row (8 a stream), 23 or 25 words back on beamlet 0 and 16 on beamlet 1. No step falls at a segment start.
+
+With the kit's typical energies (49.634 pJ a read and 63.437 pJ a write on the 256x64 macro, 0 for an enabled idle or deselected cycle), the SRAMs draw 75.8 pJ per output pixel, 8.39 mW over the workload at 7.25 ns and 8.54 mW at 7.0 ns. An avoided read saves 49.6 pJ, 6.85 uW per read per 1,000 cycles at 138 MHz and 7.09 uW at 143 MHz. Avoiding every re-read saves 3.43 mW over the workload at 138 MHz (3.49 mW at 143 MHz), and 8.55 mW (8.85 mW) with both beamlets at one pixel per cycle.
+
+Current over the cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-classes`` also writes the charge that each revision draws in each 0.25-ns bin after the clock edge at the port (``scripts/power_profile.py``). A clock cell, and a register's clock-pin share, draws half its energy at the rising and half at the falling edge of its output, at its latest arrival. Other cells draw evenly between the earliest and latest arrival at their output, and the SRAMs' access energy, at the joint duty, between their clock pin and their last data output. Arrivals are static timing at the typical corner with the functional constraints, so glitches, the spread of a cell's own transition and any correlation between cycles are left out. The ring domain's few cells are placed as if they were clocked by ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - charge a cycle
+     - average current
+     - peak bin
+     - charge in the two edge bins
+   * - A0 base, 7.25 ns
+     - 393.6 pC
+     - 54.3 mA
+     - 441.7 mA at 1.25 to 1.50 ns
+     - 110.4 and 109.8 pC
+   * - A0 ECO, 7.0 ns
+     - 392.0 pC
+     - 56.0 mA
+     - 441.8 mA at 1.25 to 1.50 ns
+     - 110.5 and 99.6 pC
+
+A1 is within 0.2 pC of A0 in every bin. More than half of each cycle's charge is drawn in the two bins where the clock's edges reach the leaves (*Power profile* in the run records). The droop that this profile causes depends on the package inductance, which we do not know. It is given in the specification's *Decoupling capacitance* section and in the run record.
+
 Test
 ----
 
@@ -326,4 +493,5 @@ Not measured
 - Clock insertion at the typical corner and in scan shift.
 - The Liberty views' arcs at the ring, scan and test ports, which the views check does not compare.
 - Static drop at a feed pitch of 302.4 um on this outline.
+- Power at any corner but typical, and dynamic drop in a distributed grid model. The droop figures come from a lumped model with an assumed package.
 - The kit's density rules, and antennas with the chip's wires.

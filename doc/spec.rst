@@ -416,7 +416,91 @@ Metal1 rails feed the rows. Metal5 horizontal straps run over every SRAM and cro
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The decap is sized by charge balance over one cycle at 138 MHz and 1.2 V, typical corner. No dynamic drop is analyzed.
+The decap was sized in release 1.1 by charge balance over one cycle, with an assumed share of the cycle's charge that the die must supply. Since release 1.4 that share is measured. ``make power-classes`` writes the charge that each shipped revision draws in each 0.25-ns bin after the clock edge, at the typical corner with the workload's activity (*Current over the cycle* in the integration notes), and ``make droop`` runs that profile, repeated every cycle, through a lumped supply loop in ngspice (``scripts/droop.py``). The loop is an ideal 1.2-V source, a package branch (R\ :sub:`pkg`, L\ :sub:`pkg`) and the grid's resistance, both as loop values for VDD and VSS together, into the placed decap (1.481 nF) in parallel with the logic's intrinsic decoupling. The grid's 30 mOhm (10 to 60 mOhm swept) is half the static analysis's worst point, 2.87 mV at 48.3 mA over both rails. The package figures are assumptions, since the chip's package is not known. The script's self-test compares the deck with closed-form answers and fails beyond 0.5%.
+
+The droop below is in % of 1.2 V at R\ :sub:`pkg` = 20 mOhm, for the two ends of the intrinsic range, with the decap that would bring a case to 5% in parentheses (nF). A1 is within 0.1 point of A0 in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L\ :sub:`pkg` (nH)
+     - resonance with 2.18 nF (MHz)
+     - base, 0.70 nF
+     - base, 1.34 nF
+     - ECO, 0.70 nF
+     - ECO, 1.34 nF
+   * - 0.02
+     - 762
+     - 3.4
+     - 2.8
+     - 3.3
+     - 2.8
+   * - 0.1
+     - 341
+     - 4.0
+     - 5.4 (0.80)
+     - 4.2
+     - 6.0 (0.69)
+   * - 0.15
+     - 278
+     - 11.1 (0.80)
+     - 5.8 (0.16)
+     - 11.0 (0.67)
+     - 5.1 (0.04)
+   * - 0.2
+     - 241
+     - 7.4 (0.32)
+     - 3.8
+     - 6.4 (0.23)
+     - 3.7
+   * - 0.3
+     - 197
+     - 4.2
+     - 3.2
+     - 4.2
+     - 3.4
+   * - 0.4
+     - 170
+     - 4.0
+     - 4.6
+     - 4.3
+     - 5.8 (0.44)
+   * - 0.5
+     - 152
+     - 5.3 (0.76)
+     - 6.1 (0.12)
+     - 7.0 (0.59)
+     - 4.5
+   * - 0.6
+     - 139
+     - 10.7 (0.36)
+     - 3.0
+     - 9.0 (0.20)
+     - 2.4
+   * - 0.7
+     - 129
+     - 5.8 (0.05)
+     - 2.4
+     - 4.1
+     - 2.4
+   * - 1.0
+     - 108
+     - 3.0
+     - 2.2
+     - 3.0
+     - 2.3
+   * - 2.0
+     - 76
+     - 2.7
+     - 2.1
+     - 2.7
+     - 2.1
+
+The package inductance decides the result. The block draws more than half of each cycle's charge in the two 0.25-ns bins where the clock's rising and falling edges reach the leaves, so the current has strong components at the clock frequency and at twice it. Where the loop of L\ :sub:`pkg` and the die's capacitance resonates near either, the droop reaches 11% and more. Away from those bands it is 2.1% to 4.6%, within the 5% budget. The package resistance, the grid resistance and the ESRs move the working case by 26 mV at most. Adding decap helps mainly by moving the resonance, and up to 0.80 nF would be needed in the worst case, more than the 0.19 nF of free sites left (1.67 nF fit). The chip's package inductance, and its own decoupling, must therefore be known and kept out of the bands around 138 and 276 MHz before the droop can be signed off.
+
+In place of the share of 0.5, the charge that the die's capacitance gives up in the worst window before the lowest voltage is 0.33 to 0.53 of the cycle's charge away from the resonances, 0.71 at 0.5 nH, and up to 1.35 near a resonance, where the loop moves charge back and forth between the package and the die. The model's limits are that the load is an ideal current source (a real load's current falls with its supply, which damps the loop), that one node stands for the die, and that repeating one cycle forever is the worst case for a resonance.
+
+The earlier estimate of release 1.1 is kept below. It takes 0.338 nC a cycle (55.95 mW), where the workload draws 0.394 nC once the SRAM accesses are counted with the enables' joint duty (*Power by class* in the integration notes).
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +533,7 @@ The decap is sized by charge balance over one cycle at 138 MHz and 1.2 V, typica
      - 1.48 to 2.12 nF
      - 2.82 nF less the intrinsic figure
 
-The kit's decap cells were simulated at 1.2 V, typical corner: ``sg13g2_decap_8`` gives 35.5 fF (2.8 fF/um\ :sup:`2` of cell) and ``sg13g2_decap_4`` 17.9 fF, flat from 1.08 to 1.32 V and up to well past 1 GHz. Their leakage (gate tunnelling) is 0.79 nW and 0.40 nW at typical. We place 1.48 nF, the figure for the upper bound of the intrinsic decoupling. The larger figure does not fit beside the room that the ECO rounds need: every free site of the rows outside the kept-free areas below, with every fourth row left free, holds 1.67 nF. With 1.48 nF placed, the droop estimate is 5.0% with the intrinsic upper bound and 6.5% with the working estimate of 0.70 nF.
+The kit's decap cells were simulated at 1.2 V, typical corner: ``sg13g2_decap_8`` gives 35.5 fF (2.8 fF/um\ :sup:`2` of cell) and ``sg13g2_decap_4`` 17.9 fF, flat from 1.08 to 1.32 V and up to well past 1 GHz. Their leakage (gate tunnelling) is 0.79 nW and 0.40 nW at typical. We place 1.48 nF, the figure for the upper bound of the intrinsic decoupling. The larger figure does not fit beside the room that the ECO rounds need: every free site of the rows outside the kept-free areas below, with every fourth row left free, holds 1.67 nF. With 1.48 nF placed, release 1.1's charge balance gave a droop of 5.0% with the intrinsic upper bound and 6.5% with the working estimate of 0.70 nF. The lumped model above replaces that estimate.
 
 Decap is placed before detailed routing, since the kit's decap cells break Metal1 spacing to wires that are already routed. It goes where the placed design's power is densest. Each cell's power is read at the slow corner with the default activity, summed on 50-um tiles, and each tile is ranked by the power within 125 um of it. Tiles are filled from the top of that ranking until the target is met. Some sites are kept free for the cells that the ECO stage, the mend and the ECO rounds place:
 

@@ -416,3 +416,23 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - 29 spares, 5 masks, no base layer; PASS, 30 and 30 passed
      - *Release 1.3*
+   * - mend in its own sessions, rebuilt from the ECO stage
+     - 96bb2e8
+     - all four final databases
+     - +0.110 (func, slow, flow's own timing of the base)
+     - 0
+     - +0.015 at fast (flow's own timing of the base)
+     - 0
+     - 0 (router)
+     - every database byte-identical to release 1.3's, GDS equal apart from their dates
+     - *Power profile and droop*
+   * - power by class, SRAM accesses, profile and droop
+     - 31d202b
+     - analysis of the four final databases
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 58.06, 59.97, 58.08, 60.00 mW by class (sign-off +0.21%); about 65.2 and 67.3 mW with the SRAMs' joint duty; droop 2.7% to 11.1% over the assumed package inductance
+     - *Power profile and droop*
