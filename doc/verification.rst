@@ -13,7 +13,7 @@ Model and cases
 
 Every run loads both maps through the ring before it images, because the map SRAMs start with unknown contents. Unless a run needs a special map, the maps have a y offset in every segment, so the row above always counts in the references.
 
-Pixels are formed in the bench from one of eight 4,096-pixel images in ``tests/cases/images.hex`` plus xorshift noise from a per-row seed, and the model forms them the same way, so the case files stay small (about 650 kB in all). The files are made for ``REF_PERIODS`` = 2, the value the RTL is built with. The bench reads ``INFO`` first and stops with BENCH FAIL when the design reports another value. ``make cases`` with ``REF_PERIODS`` set regenerates them for 4 or 6.
+Pixels are formed in the bench from one of eight 4,096-pixel images in ``tests/cases/images.hex`` plus xorshift noise from a per-row seed, and the model forms them the same way, so the case files stay small (about 660 kB in all). The files are made for ``REF_PERIODS`` = 2, the value the RTL is built with. The bench reads ``INFO`` first and stops with BENCH FAIL when the design reports another value. ``make cases`` with ``REF_PERIODS`` set regenerates them for 4 or 6.
 
 The model's arithmetic is checked on hand-worked examples, clamps, mirrors and both ends of the saturation ranges in ``model/test_forssa_model.py`` (plain script or pytest).
 
@@ -29,7 +29,11 @@ The output checker of each beamlet takes every ``clk`` edge:
 - Each segment's hash must match the model. On a mismatch the bench prints the 64 differences it saw, and ``model/explain.py RUN BEAMLET ROW`` prints the model's positions, references and results for the same pixels.
 - Pixel 0 of every row must leave 16 cycles after the input transfer with that row's ``tlast``.
 
-``ring_out`` must be low whenever ``ring_rst_n`` is low. The drop and refusal counts and the ``STATUS`` bits are read at quiet points and compared with the model. Each run has a watchdog of three times its expected length. A passing run ends with BENCH PASS, after a count of the rows checked.
+``ring_out`` must be low whenever ``ring_rst_n`` is low. The drop and refusal counts and the ``STATUS`` bits are read at quiet points and compared with the model.
+
+Both resets together clear the committed sets on the ring side and the core's own, and the first status report after them leaves the core after its reset. From such a pair of resets until the next commit, every ``STATUS`` read must show both enable bits low. Every ``RST`` step with both resets and no follow-up read is followed by a ``STATUS`` read whose first byte is taken at the fifth ring edge after ``ring_rst_n`` rises. About then a report of the state before the reset, cut short by the core reset, would reach the ring side. The cut commands of the sweeps already poll ``STATUS`` from the sixth edge.
+
+Each run has a watchdog of three times its expected length. A passing run ends with BENCH PASS, after a count of the rows checked.
 
 Timing that the scenarios rely on
 ---------------------------------
@@ -55,7 +59,7 @@ Each run that sweeps resets prints how many cut transfers landed. Every map writ
 Runs
 ----
 
-Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one thread, about 14 s for all twelve.
+Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one thread, from the binary of ``make bench`` on 26 December 2026, 15.5 s for all twelve on a machine that was running layout jobs at the same time.
 
 .. list-table::
    :header-rows: 1
@@ -70,21 +74,21 @@ Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one 
      - R10
      - 0.6 s
    * - ``rows``
-     - Rows of 4,096, 100 and 4,096 pixels, a full row then 8,192 pixels with ``tlast`` only at the end, a 4,097-pixel row right after a full row, ``tuser`` in mid-row and on the last pixel, drops of a prefetched row followed by a row at a new pitch, one-pixel rows, input gaps of up to 15 cycles, the drop count and its saturation at 255, ``rst_n`` asserted and released in mid-row, and short rows of 4,066 to 4,090 pixels right after a full row, each followed by two full rows.
+     - Rows of 4,096, 100 and 4,096 pixels, a full row then 8,192 pixels with ``tlast`` only at the end, a 4,097-pixel row right after a full row, ``tuser`` in mid-row and on the last pixel, drops of a prefetched row followed by a row at a new pitch, one-pixel rows, input gaps of up to 15 cycles, the drop count and its saturation at 255, ``rst_n`` asserted and released in mid-row, short rows of 4,066 to 4,090 pixels right after a full row, each followed by two full rows (beamlet 1 takes one more full row before the fourth of them), and at a pitch of 43 pixels a 4,086-pixel row on beamlet 0 after two full rows, followed by two full rows.
      - R4, S1
-     - 1.6 s
+     - 1.9 s
    * - ``frames``
      - The first frame straight after reset, then back-to-back frames of 4, 5, 4, 1, 1, 2, 3 and 6 rows at pitch 64 and of 5, 4, 5, 2 and 3 rows at pitch 100, with strongly different rows at each frame boundary.
      - R1, R2
      - 1.1 s
    * - ``settings``
-     - A commit and a refused map write during the last row of a frame, a second commit while that row is compared and the next frame's first row is written, two commits in a row, a disable committed in mid-frame with map writes refused until the pipeline has drained, a pending disable when ``tuser`` cuts a row (the ``tuser`` transfer is discarded), a disable with the detector stopped, one command that disables both beamlets and writes the map, and the refusal count saturating at 255.
+     - A commit and a refused map write during the last row of a frame, a second commit while that row is compared and the next frame's first row is written, two commits in a row, a disable committed in mid-frame with map writes refused until the pipeline has drained, a pending disable when ``tuser`` cuts a row (the ``tuser`` transfer is discarded), a disable with the detector stopped, then a new pitch on beamlet 1, one command that disables both beamlets and writes the map, after which beamlet 1's enable must go into shadow set 0, and the refusal count saturating at 255.
      - R3, S2, S5
-     - 1.6 s
+     - 1.4 s
    * - ``config``
      - Every address read back after reset and after writes of all ones, unlisted addresses, packets for other slices, packets already done, short runs and a four-byte run, ``STATUS`` enable and pending bits, and random weights on every reference.
      - register map
-     - 0.5 s
+     - 0.7 s
    * - ``extremes``
      - Pitch 0, the largest pitch that keeps the farthest reference within 2,048 pixels (on beamlet 1 with an odd correction that puts pixel 0 of both references on a word edge), corrections from -512 to 511 at slopes -128 and 127, y offset 15 with y slopes -128 and 127, saturated averages, all-zero and all-255 images, a checkerboard at half-pixel pitch, no threshold and the largest threshold.
      - clamps, mirrors
@@ -92,27 +96,27 @@ Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one 
    * - ``core_reset``
      - ``rst_n`` alone in mid-frame with pixels in every cycle through it, a pitch written without a commit before a core reset, and ``rst_n`` at its minimum length at random phases. Each is followed by a frame at the committed sets and the counts are read back cleared.
      - R5, S4
-     - 0.9 s
+     - 1.0 s
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-frame, a read in the first ring cycle after it ends, the registers read zero while the core images on, and ``ring_rst_n`` at its minimum length at random phases.
      - R5
-     - 0.5 s
+     - 0.7 s
    * - ``both_resets``
-     - Both resets together in mid-frame and at their minimum length from random traffic. The core gets disabled sets, images nothing until software commits again, then a frame against the model.
-     - R5
-     - 0.8 s
+     - Both resets together in mid-frame and at their minimum length from random traffic. The core gets disabled sets, images nothing until software commits again, then a frame against the model. ``STATUS`` is read right after each reset at minimum length and must show neither beamlet enabled.
+     - R5, status transfer
+     - 1.0 s
    * - ``reset_sweep``
      - Random traffic, both resets at their minimum length in mid-row, then 384 map writes each cut by a minimum-length reset (``rst_n``, ``ring_rst_n`` or both in turn) at 0 to 383 ns after the command's last byte, in 1-ns steps, with a frame against both outcomes of every entry after each 128 writes.
      - R5
-     - 2.1 s
+     - 2.4 s
    * - ``commit_sweep``
-     - As ``reset_sweep`` for 48 commits of one beamlet's set, at 6-ns steps over 288 ns, each followed by a one-row frame against both outcomes.
+     - As ``reset_sweep`` for 48 commits of one beamlet's set, at 6-ns steps over 288 ns, each followed by a one-row frame against both outcomes. After the eight cuts by both resets the busy polls must show neither beamlet enabled.
      - R5
-     - 2.3 s
+     - 2.5 s
    * - ``map_reset``
      - 192 map writes with ``rst_n`` falling from 120 ps before to 120 ps after a ``clk`` edge at a random time in the transfer, then frames that check every entry written before each reset. The SRAM wrappers' assertions check that no SRAM input changes between edges.
      - R6, S3
-     - 1.2 s
+     - 1.3 s
 
 Revision A1
 -----------
@@ -143,6 +147,8 @@ The sign-off coverage check runs the twelve runs on the RTL with line and branch
      - 443 of 447
      - 99.1%
 
+The same figures came from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants --out build/signoff/func_check`` on 26 December 2026, after the ``STATUS`` check after both resets was added, and again from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/func_cases`` on the same day, with the cases of the scenarios for the seed-2 and seed-3 survivors (*Mutant survivors*). All twelve runs passed in both.
+
 The drops of 4,084 and 4,090 pixels in ``rows`` were added for the one flush branch that no run reached before (905 lines and 442 branches). There the running job is flushed in the cycle in which a word list that holds only words of the dropped row passes its head to the request register, and the list must be emptied there, because the kept count less one would wrap below zero.
 
 The rest cannot be reached from the ports within the specification:
@@ -167,9 +173,47 @@ The rest cannot be reached from the ports within the specification:
 Mutant survivors
 ----------------
 
-In the run above the mutant check catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. One more mutant of each draw was proved equivalent and replaced. The three survivors of this draw are the row writer's, the lag generator's ``loading_current`` and the slot arbiter's, and all three are in the table below. The run from a clean checkout (*Base rebuilt from a clean checkout* in the run records) and the runs of the ECO level drew the same three: the zero test of ``pixel_count[11:3]`` stuck at 1 (``cce_row_writer``, into ``pairs_now``), ``loading_current`` stuck at 0 after reset or reload (``cce_position_generator``), and ``!write_valid`` stuck at 1 in the read grant (``cce_slot_arbiter``). Each stands with its reason below, since no input within the specification shows it. The design and the bench are unchanged for them.
+In the run above the mutant check catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. One more mutant of each draw was proved equivalent and replaced. The three survivors of this draw are the row writer's, the lag generator's ``loading_current`` and the slot arbiter's, and all three are in the table below. The run from a clean checkout (*Base rebuilt from a clean checkout* in the run records) and the runs of the ECO level drew the same three: the zero test of ``pixel_count[11:3]`` stuck at 1 (``cce_row_writer``, into ``pairs_now``), ``loading_current`` stuck at 0 after reset or reload (``cce_position_generator``), and ``!write_valid`` stuck at 1 in the read grant (``cce_slot_arbiter``). Each stands with its reason below, since no input within the specification shows it. The design and the bench are unchanged for them. The repeat of 26 December 2026 (``func_check``) and the run with the cases of the new scenarios below (``func_cases``, see *Coverage*) gave the same counts and the same three.
 
-Each mutant that survived the sign-off mutant check got a scenario, unless no input within the specification can show it. The table names the mutants by place and change, since the draw numbers move when the RTL changes.
+Two more draws were made on the frozen RTL on 26 December 2026, with ``signoff run signoff/forssa_cce.toml --only mutants --seed N``, each run in its own folder under ``build/signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - all modules
+     - control logic
+     - survivors
+   * - seed 2
+     - before the ``STATUS`` check after both resets
+     - 28 of 30
+     - 20 of 20
+     - the status sender's lost reset, ``head_job`` in one fetch stream
+   * - seed 2
+     - with that check
+     - 29 of 30
+     - 20 of 20
+     - ``head_job`` in one fetch stream
+   * - seed 3
+     - with that check
+     - 28 of 30
+     - 16 of 20
+     - six, all in the table below
+   * - seed 2
+     - with the new scenarios
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - seed 3
+     - with the new scenarios
+     - 28 of 30
+     - 18 of 20
+     - four, all in the table below
+
+Both draws stay above the bars. Three of their survivors could be seen at the ports, and each needed new inputs. Every run's inputs come from its case file, and the bench already has the sign-off command's maximum of twelve runs, so the scenarios were added to ``rows`` and ``settings`` in ``model/make_cases.py``. The last two rows are the draws repeated with those cases (``-j 4``, folders ``mut_seed2_cases`` and ``mut_seed3_cases``).
+
+Each other mutant that survived the sign-off mutant check got a scenario, unless no input within the specification can show it. The table names the mutants by place and change, since the draw numbers move when the RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +243,30 @@ Each mutant that survived the sign-off mutant check got a scenario, unless no in
    * - ``cce_row_writer``: the zero test of the readable pair count stuck at 1
      - not observable
      - none
+   * - ``cce_xfer_tx`` in ``cce_core_control``: the status sender's reset lost, so ``loaded`` and ``req`` run on through a core reset (seed 2)
+     - caught
+     - ``both_resets`` and ``commit_sweep``, "STATUS reads 19 after both resets, with a beamlet enabled before any commit"
+   * - ``cce_fetch_stream``, beamlet 1, upper stream of reference 0: ``head_job`` stuck at 1 where the request register takes its job (seed 2)
+     - caught
+     - ``rows``, beamlet 1's drops after its extra full row, "beamlet 1 row 24 (input tlast 295): pixels 0 to 63 differ from the model"
+   * - ``cce_row_sequencer``, beamlet 1: ``stage1_valid`` inverted in the in-use term of tag 0 (seed 3)
+     - caught
+     - ``settings``, "register 07 reads 00, expected ff under mask ff" and "beamlet 1: 20 of 22 expected rows came out"
+   * - ``cce_fetch_stream``, beamlet 0, upper stream of reference 1: ``request_job`` inverted while the request register holds its word (seed 3)
+     - caught
+     - ``rows``, the 4,086-pixel drop at 43 pixels, "beamlet 0 row 32 (input tlast 46): pixels 0 to 63 differ from the model"
+   * - ``cce_fetch_stream``, beamlet 0, lower stream of reference 1: the job tag of FIFO entry 2 loaded in every cycle (seed 3)
+     - not shown
+     - none
+   * - ``cce_row_buffer``, beamlet 1: the queued job's lower slot loaded in every cycle except the one in which the job is queued (seed 3)
+     - not observable
+     - none
+   * - ``cce_shift_generator``, beamlet 1: a lead map read in the first fetch stage kept through an abort (``lead_restart`` stuck at 0) (seed 3)
+     - not observable
+     - none
+   * - ``cce_slot_arbiter``, beamlet 1, slot 0: the round-robin mask not reset (seed 3)
+     - not observable
+     - none
 
 The three that are caught:
 
@@ -216,6 +284,19 @@ Why the other four cannot be seen:
 
 We traced the twelve runs, and back-to-back frames at every fifth ``P`` from 0 to 130 (up to about 8 pixels), with each of the request register and arbiter mutants placed in every stream or every arbiter. No word reached a FIFO after its pop and every row matched the model. The shortest time from a push to its pop stayed the same with and without the mutants, 4 cycles in the runs and 1 cycle at these small pitches, where the mirror switch of a sloped map falls in the last pixels of a row and one stream pops four words within six cycles. That last margin is thin, and a change to the fetch pipeline should be traced there again.
 
+The survivors of the draws with seeds 2 and 3, starting with the four that are now caught:
+
+- The status sender has a synchronous reset from the core reset. Without it, a pair of resets that falls together lets the sender see the ring side's acknowledge drop, load a report of the state before the reset and raise its request while the core is still in reset. The ring side captures that report once its own reset has ended, and ``STATUS`` shows it (enable and pending bits set) from about the sixth to the eleventh ring edge after ``ring_rst_n`` rises, until the first report from after the core reset replaces it. A correct slice reads zero or a report from after the core reset there, in which both sets are the cleared ones. The reads after both resets described under *Testbench* land in that window. In the mutant's own run of the seed-2 draw (``runs/17.log.cmd``, test ``both_resets``) the bench fails at three of the four pairs of resets, and ``commit_sweep`` fails at five of its nine. The first pair of ``both_resets`` is followed by a read of ``INFO`` in the first ring cycle instead, and its first ``STATUS`` read comes too late.
+- ``head_job`` stuck at 1 gives every word of that stream job 1 in the request register, the reads in flight and the FIFO. A flush of job 1 then also clears the running compare's words, but they keep their data and are popped as before, so nothing changes at the ports. A flush of job 0 keeps the dropped row's words, and the stream runs a word behind in the rows that follow, as with the flush mutants above. The job tag toggles once per accepted row, and each drop in ``rows`` is followed by two full rows, so every flush on beamlet 1 that found words in that stream (nine in ``rows``, one in ``commit_sweep``) was of job 1. Beamlet 1 now takes one more full row before the fourth of its drops, which puts the last four on job 0. The mutant fails in the second full row after the first of them, the drop of 4,087 pixels.
+- With ``stage1_valid`` inverted in the term of tag 0, tag 0 counts as in use whenever the compare pipeline is idle and the last row compared had tag 0. A pending set that must go into shadow 0 then cannot apply. That happens when two sets apply with no compare between them, for example a disable applied between rows after rows at tag 0 and then an enabling commit, and beamlet 1 then stays disabled. In the runs such a disable always followed rows at tag 1, or a core reset came between, which loads the awaited set straight into the current shadow. In ``settings`` beamlet 1 now takes a new pitch (set B) with the frame after the refused map writes, so the command that disables both beamlets applies after rows at tag 0, and the enable that follows must go into shadow 0. With the mutant, beamlet 1 stays disabled, accepts the map writes at the end of the run that must be refused, and misses its last two rows.
+- With ``request_job`` inverted while the request register holds its word, a word granted one cycle late carries the other job's tag, so a late word of a dropped row is kept at the flush. In the runs that stream waited a cycle for a grant 30 to 779 times per run, but never for a word that was still in flight or in the FIFO at a flush. At a pitch of 43 pixels on beamlet 0, the first upper word of reference 1 of the prefetched row waits one cycle, because another stream is granted its slot, and a drop of 4,079 to 4,094 pixels after two full rows flushes it while it is in flight or in the FIFO. ``rows`` now ends with such a drop of 4,086 pixels (``LATE_GRANT_PITCH`` and ``LATE_GRANT_DROP`` in ``model/make_cases.py``), and the mutant fails in the second full row after it. Like the 4,087-pixel drops, this depends on the exact cycle, so both values must be checked against this mutant after a change to the fetch timing. The pitch was found with a probe that follows the mutant's tag beside the real one, over drops of every length from 4,030 to 4,095 pixels at every second pixel of pitch from 1 to 125 pixels. Only 39, 43, 45, 47 and 113 pixels gave a kept word in this stream.
+- With the job tag of FIFO entry 2 loaded in every cycle, the entry holds the job that the request register held three cycles earlier. A word of the dropped row in entry 2 passed the request register no earlier than that, and the dropped row's job is the youngest, so the mutant never keeps such a word. It can only mark a word of the running compare as flushed, and only when a word of the dropped row has already passed the request register. That word needed room, so at most two words of the running compare are left, all in the FIFO. A marked word keeps its data and is popped as before unless a push lands in its entry first. The next push of that stream is a word of the row after the drop, which the lead starts only after its restart, and which a lower stream such as this one can only fetch once that row has written it. In all ten streams, over the twelve runs and drops of every length from 4,030 to 4,095 pixels at 69 pitches from 0 to 1,023 pixels, 4,860 flushes met this condition. The words left were popped at most 11 cycles after the flush, and the next push came at least 20 cycles after it. The margin of 9 cycles is measured, not proved.
+- The queued job's lower slot is loaded in every cycle except the one in which the job is queued, so at the take-over it holds the writer's slot of the cycle before. The writer's slot changes only when a row opens. A dropped row's queued job is flushed and never takes over, so the queued row is accepted, and the row after it opens at least 4,096 cycles after the queued row's first pixel, which follows the running row's ``tlast``. The writer's slot therefore keeps the queued row's value until at least 4,097 cycles after the writer takes that ``tlast``. The take-over comes when the lead steps pixel 4,095 of the running row. The lead must step each new word at least five cycles before the compare pops it (staged word, request register, SRAM, bank register, FIFO), it steps the last pixels after the last new word without waiting, and the compare reaches pixel 0 four cycles after the writer takes the ``tlast``. The take-over thus comes at most 4,094 cycles after that ``tlast``, the slot is always the one taken at queueing, and the mutant cannot be seen. In the runs the lead finished at least 29 cycles before the compare's last pixel, and a queued job took over at most 4,066 cycles after it was queued.
+- With ``lead_restart`` stuck at 0 in the second stage of the fetch tags, a lead map read issued in the cycle before an abort is not dropped and loads an entry register two cycles after the abort. An abort needs a running row, and a row starts only after its current entry has arrived, so the read is always one of a next entry. The restart's own read of entry 1 overwrites it a few cycles later, long before the first segment crossing. What remains is that the lead's loading flag clears earlier, so a map write reaching a disabled and drained beamlet in those few cycles after a drop is accepted instead of refused. The specification counts that beamlet as drained already, since no row is fetched or compared, and the bench cannot place a ring command at a given core cycle.
+- The slot arbiter's round-robin mask keeps its value through a core reset. That value is one the round robin produces itself, so the first grants after the reset follow an order that the arbiter also gives in operation, and the order is free (*Forssa-CCE interface*, *Sharing and order*). At power-up the mask is unknown, which only decides which requester goes first. All twelve runs pass with this mutant from two more random start states (``+verilator+seed`` 2 and 3).
+
+The probes named above were added to scratch copies of the RTL, which were not kept.
+
 Running
 -------
 
@@ -230,3 +311,6 @@ Not covered
 - The commit sweep uses 6-ns steps, not 1 ns, to keep the run under 4 s.
 - The committed cases are for ``REF_PERIODS`` = 2 only.
 - ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` is not checked, because a netlist with its scan chains drives it.
+- The status transfer is not seen at the ports, so no run places the resets at each of its cycles on purpose. The 142 pairs of resets in ``both_resets``, ``reset_sweep`` and ``commit_sweep`` fall at all 33 ``clk`` cycles of a transfer on the RTL (counted with probes in a scratch build), but only the 14 with a beamlet enabled before the reset can show a report from before it.
+- The catches of the FIFO entry 0 mutant (the 4,087-pixel drops) and of the request register's job tag mutant (the 4,086-pixel drop at 43 pixels) depend on the exact fetch cycle. A change to the fetch timing can lose them while every run still passes.
+- The margin that keeps the seed-3 mutant of FIFO entry 2's job tag from being seen is measured, not proved (*Mutant survivors*).

@@ -22,6 +22,13 @@ DRAIN = 4400          # core cycles after a row end until its compare has left t
 PREFETCH_DROPS = (4066, 4087, 4070, 4087, 4074, 4084, 4090)
 PREFETCH_PITCHES = (1400, 600)
 
+# At 43 pixels the first upper word of the prefetched row waits a cycle for its grant on beamlet
+# 0, and a drop of 4079 to 4094 pixels comes while that word is on its way to the FIFO or in it.
+# This also depends on the fetch timing, so check it against the request register's job tag
+# mutant after changing that timing.
+LATE_GRANT_PITCH = 688
+LATE_GRANT_DROP = 4086
+
 
 def weights_for(ref_periods, scale=256):
     share = scale // ref_periods
@@ -247,12 +254,28 @@ def run_rows(sc, rng):
     for beamlet in range(2):
         sc.row(beamlet, image=beamlet, seed=95 + beamlet)
         for index, length in enumerate(PREFETCH_DROPS):
+            # One more full row moves beamlet 1's last four drops to the other job tag, since
+            # two full rows after each drop would keep every flush on the same tag.
+            if beamlet == 1 and index == 3:
+                sc.row(1, image=1, seed=1690, tuser=False)
             sc.row(beamlet, length=length, image=2, seed=1600 + 10 * index + beamlet, tuser=False)
             sc.row(beamlet, image=3, seed=1700 + 10 * index + beamlet, tuser=False)
             sc.row(beamlet, image=beamlet, seed=1800 + 10 * index + beamlet, tuser=False)
     sc.barrier()
     sc.wait_cycles(DRAIN)
     sc.read_counts((DROPS, DROPS + 1))
+
+    enable(sc, [make_set(sc.ref_periods, pitch=LATE_GRANT_PITCH), None], command=1)
+    sc.barrier()
+    sc.label("beamlet 0 at pitch 43 pixels: a short row after two full rows, then two full rows", 0)
+    sc.row(0, image=0, seed=1900)
+    sc.row(0, image=1, seed=1901, tuser=False)
+    sc.row(0, length=LATE_GRANT_DROP, image=2, seed=1902, tuser=False)
+    sc.row(0, image=3, seed=1903, tuser=False)
+    sc.row(0, image=0, seed=1904, tuser=False)
+    sc.barrier()
+    sc.wait_cycles(DRAIN)
+    sc.read_counts((DROPS,))
     finish(sc)
 
 
@@ -367,8 +390,9 @@ def run_settings(sc, rng):
     sc.map_write(0, 9, maps[0][9])
     sc.read_counts((REFUSED,))
     sc.read_status()
-    sc.label("frame with the new entries 7 and 9")
-    enable(sc, [set_a, None], command=1)
+    # Beamlet 1 takes set B here, so that the disable below applies after rows at tag 0.
+    sc.label("frame with the new entries 7 and 9, beamlet 1 at set B")
+    enable(sc, [set_a, set_b])
     sc.barrier()
     frame(sc, 0, 2, image=0, seed=231)
     frame(sc, 1, 2, image=0, seed=232)

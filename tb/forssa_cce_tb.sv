@@ -385,8 +385,21 @@ module forssa_cce_tb;
     if (ring_rst_n === 1'b0 && $realtime > ring_reset_fall + 0.05) check_ring_out_low();
   end
 
+  // STATUS AFTER BOTH RESETS
+  // Both resets clear the committed sets on both sides, and the first report after them leaves
+  // the core after its own reset. Until the next commit no enable bit may read 1.
+  bit sets_cleared = 1'b0;
+
+  function automatic void check_cleared_status(input int value);
+    if (sets_cleared && (value & 8'h18) != 0)
+      fail($sformatf("STATUS reads %02x after both resets, with a beamlet enabled before any commit",
+                     value));
+  endfunction
+
   // RING DRIVER
   task automatic ring_send(input int bytes [4], input int count, output int first_cycle);
+    if (count >= 3 && bytes[0] == 8'h80 && bytes[1] == 8'h01 && (bytes[2] & 3) != 0)
+      sets_cleared = 1'b0;
     @(posedge ring_clk);
     for (int i = 0; i < count; i++) begin
       #(RING_DELAY);
@@ -447,6 +460,7 @@ module forssa_cce_tb;
 
   task automatic ring_read(input int address, output int value);
     ring_packet('{8'h00, address, 8'h00, 0}, 3, '{8'h40, address, -1, 0}, 8'hFF, value);
+    if (address == 8'h02) check_cleared_status(value);
   endtask
 
   task automatic wait_busy_clear(input string what);
@@ -478,6 +492,7 @@ module forssa_cce_tb;
     ring_ns = RING_PERIOD * 2;
     if (kind == 2 && cycles > 0) ring_ns = RING_PERIOD * cycles;
     if (kind == 3 && core_ns > ring_ns) ring_ns = core_ns;
+    if (kind == 3) sets_cleared = 1'b1;
     if (kind & 1) rst_n = 1'b0;
     if (kind & 2) ring_rst_n = 1'b0;
     if (kind == 1) begin
@@ -826,6 +841,9 @@ module forssa_cce_tb;
     pulse_resets(kind, cycles);
     if ((kind & 2) && follow == 0)
       repeat (3) @(posedge ring_clk);
+    // A status report cut by the core reset would reach the ring side about now.
+    if (kind == 3 && follow == 0)
+      ring_read(8'h02, value);
     if ((kind & 2) && follow != 0) begin
       // the synchronizer releases at the second ring edge, so this packet's first byte
       // is taken at the first edge after the reset has ended

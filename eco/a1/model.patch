@@ -51,7 +51,7 @@
  
  IMAGE_SEED = 2041
  DRAIN = 4400          # core cycles after a row end until its compare has left the pipeline
-@@ -437,6 +438,23 @@
+@@ -461,6 +462,23 @@
      sc.label("read returns the value in byte 2")
      sc.emit(2, "RAW 3 00 13 ee 00 40 13 66 00")
  
@@ -75,7 +75,7 @@
      sc.label("weights reach their own references, with new maps")
      maps = [smooth_map(rng, 10), smooth_map(rng, 10)]
      load_map(sc, 0, maps[0])
-@@ -506,9 +524,81 @@
+@@ -530,9 +548,81 @@
                    seed=seed, noise=31 if labels[beamlet][1] < 4 else 0)
              seed += 1
          sc.barrier()
@@ -157,7 +157,7 @@
  def run_reset_core(sc, rng):
      refs = sc.ref_periods
      start(sc, "rst_n alone in mid-traffic", rng=rng)
-@@ -561,6 +651,7 @@
+@@ -585,6 +675,7 @@
  def run_reset_ring(sc, rng):
      refs = sc.ref_periods
      start(sc, "ring_rst_n alone in mid-traffic", rng=rng)
@@ -165,7 +165,7 @@
      sets = [make_set(refs, pitch=1600), make_set(refs, pitch=1100, mult=30)]
      enable(sc, sets)
      sc.barrier()
-@@ -572,6 +663,8 @@
+@@ -596,6 +687,8 @@
      sc.label("registers read zero and the core keeps its sets")
      for address in list(range(0x08, 0x0D)) + [0x10, 0x11, 0x12, 0x13, 0x18, 0x20, 0x21, 0x28]:
          sc.read(address, 0)
@@ -174,7 +174,7 @@
      sc.deadline(0, ends0[3] - 100)
      sc.barrier()
      sc.wait_cycles(DRAIN)
-@@ -592,6 +685,7 @@
+@@ -616,6 +709,7 @@
          sc.wait_pixels(0, int(ends0[0] - 4096 + rng.integers(100, 3000)))
          sc.reset(RING, phase_ps=int(rng.integers(0, 40000)), follow=trial % 2)
          sc.read(INFO, refs)

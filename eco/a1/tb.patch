@@ -17,7 +17,7 @@
      end
    end
  
-@@ -651,6 +654,9 @@
+@@ -666,6 +669,9 @@
              if (dif_tdata[b][15:10] !== {6{dif_tdata[b][9]}})
                fail($sformatf("beamlet %0d row %0d pixel %0d: dif_tdata %04x not sign-extended",
                               b, entry, x, dif_tdata[b]));
@@ -27,7 +27,7 @@
              if (dif_tlast[b] !== (x == ROW_PIXELS - 1))
                fail($sformatf("beamlet %0d row %0d: dif_tlast is %0b at pixel %0d", b, entry,
                               dif_tlast[b], x));
-@@ -898,8 +904,8 @@
+@@ -916,8 +922,8 @@
      pix_tuser = '{1'b0, 1'b0};
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      verbose = $test$plusargs("verbose");
