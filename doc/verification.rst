@@ -300,7 +300,7 @@ The probes named above were added to scratch copies of the RTL, which were not k
 Running
 -------
 
-``make cases`` regenerates ``tests/cases`` from the model, and ``make bench`` builds the bench with Verilator and runs every case outside sign-off. This build uses the kit's SRAM models with ``FUNCTIONAL`` defined and ``tb/sg13g2_slgcp_1.v``, a behavioural clock gate. The kit's own model of that cell uses a primitive latch with delayed timing-check nets that Verilator does not drive, and sign-off brings its own cell models, so the stand-in is not part of the sign-off bench. ``+verbose`` prints every ring packet, every row as it starts and every open outcome as it is decided.
+``make cases`` regenerates ``tests/cases`` from the model, and ``make bench`` builds the bench with Verilator and runs every case outside sign-off. The bench with the scenarios above was also run by sign-off's gate-level check on all four final netlists on 26 December 2026 (``signoff run ... --only gatesim`` for the base, ``--only bench,gatesim`` for the ECO level and both A1 variants, each in its own folder): 24 of 24 items passed on each. This build uses the kit's SRAM models with ``FUNCTIONAL`` defined and ``tb/sg13g2_slgcp_1.v``, a behavioural clock gate. The kit's own model of that cell uses a primitive latch with delayed timing-check nets that Verilator does not drive, and sign-off brings its own cell models, so the stand-in is not part of the sign-off bench. ``+verbose`` prints every ring packet, every row as it starts and every open outcome as it is decided.
 
 Not covered
 -----------
