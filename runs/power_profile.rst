@@ -48,7 +48,45 @@ More than half of the cycle's charge comes in the two bins where the clock's edg
 Droop
 -----
 
-The lumped loop and its assumptions are described in the specification (*Decoupling capacitance*). Because the current has strong components at the clock frequency and at twice it, the droop is set by where the resonance of the package inductance with the die's 2.18 to 2.82 nF falls. Over 0.02 to 2 nH the working case (20 mOhm package, 30 mOhm grid, 0.70 nF intrinsic) gives 2.7% to 11.1% on the base and 2.7% to 11.0% on the ECO revision, and 42 and 35 of the 156 swept cases exceed 5%. Away from 138 and 276 MHz every case stays within 4.6%. At a resonance the die's capacitance gives up up to 1.35 times the cycle's charge in the worst window, against the 0.5 that the release 1.1 sizing assumed. The missing decap in the worst swept case is 0.80 nF, where 0.19 nF of free sites are left.
+The lumped loop and its assumptions are described in the specification (*Decoupling capacitance*). Because the current has strong components at the clock frequency and at twice it, the droop is set by where the resonance of the package inductance with the die's 2.18 to 2.82 nF falls. Over 0.02 to 2 nH the working case (20 mOhm package, 30 mOhm grid, 0.70 nF intrinsic) gives 2.7% to 11.1% on the base and 2.7% to 11.0% on the ECO revision, and 42 and 35 of the 156 swept cases exceed 5%. Away from 138 and 276 MHz every case stays within 4.6%.
+
+.. list-table:: Droop in % at 20 mOhm package and 30 mOhm grid, 0.70 nF intrinsic, missing decap in nF
+   :header-rows: 1
+
+   * - L\ :sub:`pkg` (nH)
+     - 0.02
+     - 0.1
+     - 0.15
+     - 0.2
+     - 0.3
+     - 0.5
+     - 0.6
+     - 0.7
+     - 1.0
+     - 2.0
+   * - base A0 and A1
+     - 3.4
+     - 4.0
+     - 11.1 (0.80)
+     - 7.4 (0.32)
+     - 4.2
+     - 5.3 (0.76)
+     - 10.7 (0.36)
+     - 5.8 (0.05)
+     - 3.0
+     - 2.7
+   * - ECO A0 and A1
+     - 3.3
+     - 4.2
+     - 11.0 (0.67)
+     - 6.4 (0.23)
+     - 4.2
+     - 7.0 (0.59)
+     - 9.0 (0.20)
+     - 4.1
+     - 3.0
+     - 2.7
+ At a resonance the die's capacitance gives up up to 1.35 times the cycle's charge in the worst window, against the 0.5 that the release 1.1 sizing assumed. The missing decap in the worst swept case is 0.80 nF, where 0.19 nF of free sites are left.
 
 Measures ranked
 ---------------
