@@ -611,7 +611,7 @@ The two rounds find their work by query on the extraction of the database that e
 
 A round times the database that it starts from on that database's extracted parasitics at both corners. Registers, clock gates, clock buffers and clock nets are marked do-not-touch. Only sizing and buffering are used (no cloned gates, pin swaps or removed buffers). Unchanged cells are locked while new and resized cells are legalized, with the clock nets' Metal1 jogs blocked, and a new, resized or moved cell that ends under a clock net's Metal2 is legalized again with that Metal2 blocked. Only the nets of new, resized or moved cells lose their wires and are routed again. While the detailed router runs, the clock nets stand as special wires, so that it routes round them. A marker that the router leaves between a held clock wire and a rerouted net undoes the edit behind that net: its changed cells get back their master, place and orientation, and its nets their wires, copied from the start database, and are then held with the clock nets for another pass (an added cell cannot be undone and stops the round). The round then fills, extracts and writes its own database and parasitics for the next round.
 
-The base's own timing ECO stage, after routing, works in the same way: only the nets of new, resized or moved cells and nets whose pins changed lose their wires, and the other clock nets are held while the detailed router runs. Its extraction and its antenna rounds each run in a session of their own, since ``extract_parasitics`` rewrites every wire of the database it runs in and the detailed router then misreads the kept wires (DRT-1010), and a second ``detailed_route`` after ``repair_antennas`` in one session stopped with DRT-0053. The base then uses the rounds' machinery once more, at its own period, as its last stage (``flow/mend.tcl``): every driver still over a slew or capacitance limit on the finished database's extraction gets a buffer at its output, and only those nets are routed again. On release 1.2's base it found one such driver.
+The base's own timing ECO stage, after routing, works in the same way: only the nets of new, resized or moved cells and nets whose pins changed lose their wires, and the other clock nets are held while the detailed router runs. Its extraction and its antenna rounds each run in a session of their own, since ``extract_parasitics`` rewrites every wire of the database it runs in and the detailed router then misreads the kept wires (DRT-1010), and a second ``detailed_route`` after ``repair_antennas`` in one session stopped with DRT-0053. The base then uses the rounds' machinery once more, at its own period, as its last stage (``flow/mend.tcl``): every driver still over a slew or capacitance limit on the finished database's extraction gets a buffer at its output, and only those nets are routed again. On release 1.2's base it found one such driver. Like a round, the mend runs in three sessions: the repair and routing, the antenna rounds, and the finish that writes the base's final database, DEF, netlist and SPEF.
 
 Metal revision A1
 -----------------
