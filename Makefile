@@ -42,12 +42,13 @@ early: $(FLOW_BUILD)/place.odb
 # RELEASE=1 runs them all with the release bars.
 ECO_CONFIG := signoff/forssa_cce_eco.toml
 FIX_CONFIG := signoff/forssa_cce_fix.toml
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 
 # The runs go side by side, since most of each is the kit's DRC on a few threads. They start five minutes apart,
 # since three runs that started together with other jobs beside them ran the machine out of memory in their first
-# steps, and no more than SIGNOFF_JOBS run at once: five (three sign-off runs and two antenna readings) peaked at
-# 38 of 47 GB. Each round is a variant of the ECO configuration and each fixed revision one of the fix's, each with
+# steps, and no more than SIGNOFF_JOBS run at once. Five (three sign-off runs and two antenna readings) peaked at
+# 38 of 47 GB in release 1.3's run, but in release 1.4's the kernel killed one of five for memory, so four run at
+# once. Each round is a variant of the ECO configuration and each fixed revision one of the fix's, each with
 # its own record row, and each must pass. The ECO level is the last round's database.
 signoff: final gds image eco-rounds fix-base fix-eco a1-synth $(STRICT_DECK)
 	@status=0; $(MAKE) --no-print-directory -k checks own-check-cases layout-checks eco-checks fix-checks || status=1; \
