@@ -246,7 +246,7 @@ Both rails are well inside the block's 1%. Release 1.0's base read 1.72 mV (VDD)
 Power by class
 ~~~~~~~~~~~~~~
 
-``make power-classes`` reads each revision's final database with the typical SPEF and the workload activity of that revision's sign-off run. This is the activity that sign-off's power figure uses, from the ``workload`` bench run on the final netlist, 591,836 ns or 81,632 cycles at 7.25 ns and 581,445 ns or 83,064 cycles at 7.0 ns (``activity/activity.tcl`` in the run's folder). It writes each instance's power (``scripts/power_classes.tcl``) and sorts it into classes (``scripts/power_classes.py``). A register's clock-pin share is its power with every other pin held at its duty without toggles. An SRAM's clock-pin energy is split by the ``when`` conditions of its Liberty. The figures below are in mW at the typical corner. They come from ``make power-classes`` on the databases of commit 31d202b, which equal release 1.3's, with ``POWER_SIGNOFF`` set to release 1.3's sign-off runs.
+``make power-classes`` reads each revision's final database with the typical SPEF and the workload activity of that revision's sign-off run. This is the activity that sign-off's power figure uses, from the ``workload`` bench run on the final netlist, 591,836 ns or 81,632 cycles at 7.25 ns and 581,445 ns or 83,064 cycles at 7.0 ns (``activity/activity.tcl`` in the run's folder). It writes each instance's power (``scripts/power_classes.tcl``) and sorts it into classes (``scripts/power_classes.py``). A register's clock-pin share is its power with every other pin held at its duty without toggles. An SRAM's clock-pin energy is split by the ``when`` conditions of its Liberty. The figures below are in mW at the typical corner. They come from ``make power-classes`` on the databases of commit 31d202b, which equal release 1.3's, with ``POWER_SIGNOFF`` set to release 1.3's sign-off runs, and release 1.4's release run gave the same figures on its own sign-off runs.
 
 .. list-table::
    :header-rows: 1

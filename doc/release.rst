@@ -1,5 +1,83 @@
-Forssa-CCE release 1.3
+Forssa-CCE release 1.4
 ======================
+
+Release 1.4 hands chip integration the four databases of release 1.3, unchanged: revision A0 of the base at
+138 MHz (7.25 ns) and of the ECO revision at 143 MHz (7.0 ns), and metal revision A1 of each. The frozen RTL
+(d3e79eb), the outline, the port budgets and the abstract are unchanged. The release adds the block's power by
+class, its SRAM accesses, its current over the cycle and a droop estimate, and closes two findings on release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - database
+     - ``clk``
+     - sign-off line of the release run
+   * - base A0
+     - ``build/flow/final.odb``
+     - 7.25 ns
+     - ``SIGNOFF PASS forssa_cce: 29 passed``
+   * - ECO A0 (round 2)
+     - ``build/eco/round_2/final.odb``
+     - 7.0 ns
+     - ``SIGNOFF PASS forssa_cce_eco-round_2: 30 passed`` (round 1: 30 passed)
+   * - base A1
+     - ``build/fix/base/final.odb``
+     - 7.25 ns
+     - ``SIGNOFF PASS forssa_cce_fix-base: 30 passed`` (run again alone, see below)
+   * - ECO A1
+     - ``build/fix/eco/final.odb``
+     - 7.0 ns
+     - ``SIGNOFF PASS forssa_cce_fix-eco: 30 passed``
+
+The sign-off lines come from ``make signoff RELEASE=1`` in a clean clone of commit 31d202b on 8 threads, which
+built all four databases byte-identical to release 1.3's. The kernel killed the sign-off run of A1's base for memory
+with five runs side by side, so the make exited with an error after 10,997 s. That run was started again alone in
+the same clone with the same command and passed in 782 s. ``make signoff`` now runs four at once. Lock is not
+applicable in such a clone (*Release 1.4* in the run records).
+
+What changed from 1.3, and why
+------------------------------
+
+- The mend stage ran its antenna rounds and its finish in its routing session, where the base's ECO stage once
+  stopped with DRT-0053 in a second detailed route. It now runs in three sessions, as the ECO stage and the rounds
+  do: the repair and routing, the antenna rounds on its routed database, and fill, DEF, netlist and SPEF by the
+  common finishing script. Rebuilt from the ECO stage on 8 threads, every database of all four revisions is
+  byte-identical to release 1.3's (``cmp``), and the GDS files are equal apart from their dates.
+- A SPEF's ``*DATE`` line changed its content stamp, so a finish that was run again started the next round again.
+  The stamps now read a SPEF without that line (``make stamps-check``, in CI).
+- Power by class (``make power-classes``), SRAM accesses of the workload (``make sram-accesses``), the charge drawn
+  over the cycle, and a lumped droop model in ngspice (``make droop``). The figures are in the integration notes
+  (*Power by class*, *SRAM accesses*, *Current over the cycle*), the specification (*Decoupling capacitance*) and
+  the run record *Power profile and droop*. The clock network takes 84% of the power. Sign-off's power figure reads
+  about a tenth of the SRAMs' access energy, since the timer treats their enables as independent, and the block
+  draws about 65.2 mW (base) and 67.3 mW (ECO revision) in the workload.
+- The droop depends on the package inductance: 2.7% to 11.1% over 0.02 to 2 nH, within 5% away from the
+  resonances near 138 and 276 MHz. This replaces release 1.1's charge balance with its assumed on-die share of 0.5.
+- Mutants. The status sender's lost reset in ``cce_xfer_tx`` (seed 2) is caught by a ``STATUS`` check after both
+  resets. A draw with seed 2 left ``head_job`` stuck at 1 in a fetch stream, and one with seed 3 left
+  ``stage1_valid`` and ``request_job`` inverted, each of which an input can show. Scenarios added to the ``rows``
+  and ``settings`` cases catch all three. Seed 2 now catches 30 of 30 and 20 of 20, seed 3 28 of 30 and 18 of 20,
+  and the four left stand with their reasons in the verification plan. The default draw is unchanged (29 of 30,
+  18 of 20), and the bench passes on all four netlists.
+- The README is cut to the design, its picture, one table of targets and results per revision, status, tools and
+  the test command. The release detail stays here.
+
+What stays open
+---------------
+
+- The chip's package inductance and decoupling decide whether the droop is within 5%, and neither is known.
+- Sign-off's power figure leaves out about 7.3 mW of SRAM access energy. No limit rests on it, and the static drop
+  scaled to the higher figure is about 0.14%.
+- The kit's metal density rules were not run, and DRC and LVS take the SRAMs as black boxes.
+- The measures ranked in *Power profile and droop* (clock gating of the free-running registers, smaller leaf
+  buffers, fewer SRAM re-reads) are not made.
+- The fix's legs to group 15 and the spare groups left near the output registers are as in release 1.3. No fix
+  that needs a register has been tried on the spare flops. The rounds' undo of an edit blocked by a held clock
+  wire has not been seen to finish.
+
+Release 1.3
+-----------
 
 Release 1.3 hands chip integration four databases of ``forssa_cce`` in IHP SG13G2: revision A0 of the base at
 138 MHz (7.25 ns) and of the ECO revision at 143 MHz (7.0 ns), as release 1.2 shipped them, and revision A1 of each,
@@ -36,7 +114,7 @@ The sign-off lines are those of one uninterrupted ``make signoff RELEASE=1`` in 
 run records). Lock is not applicable in such a clone.
 
 What changed from 1.2, and why
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Difference range (*Forssa-CCE specification*, section *Metal revision A1*). A black test pixel against an average
   of 4,093 to 4,095, which needs dose weights summing to 257 or more, gave -512, and the defect clusterer's ten-bit
@@ -56,7 +134,7 @@ What changed from 1.2, and why
   +3.303 ns. Its release run's report reads +2.122 and +2.521 ns, and those are the figures here.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - The kit's metal density rules were not run, and DRC and LVS take the SRAMs as black boxes.
 - No dynamic drop was analyzed, and the decap holds 1.48 nF against the working estimate of 2.12 nF.

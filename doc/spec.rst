@@ -496,7 +496,7 @@ The droop below is in % of 1.2 V at R\ :sub:`pkg` = 20 mOhm, for the two ends of
      - 2.7
      - 2.1
 
-The package inductance decides the result. The block draws more than half of each cycle's charge in the two 0.25-ns bins where the clock's rising and falling edges reach the leaves, so the current has strong components at the clock frequency and at twice it. Where the loop of L\ :sub:`pkg` and the die's capacitance resonates near either, the droop reaches 11% and more. Away from those bands it is 2.1% to 4.6%, within the 5% budget. The package resistance, the grid resistance and the ESRs move the working case by 26 mV at most. Adding decap helps mainly by moving the resonance, and up to 0.80 nF would be needed in the worst case, more than the 0.19 nF of free sites left (1.67 nF fit). The chip's package inductance, and its own decoupling, must therefore be known and kept out of the bands around 138 and 276 MHz before the droop can be signed off.
+The package inductance decides the result. The block draws more than half of each cycle's charge in the two 0.25-ns bins where the clock's rising and falling edges reach the leaves, so the current has strong components at the clock frequency and at twice it. Where the loop of L\ :sub:`pkg` and the die's capacitance resonates near either, the droop reaches 11% and more. Away from those bands it is 2.1% to 4.6%, within the 5% budget. Over their ranges, the package resistance, the grid resistance and the ESRs move the droop at 0.5 nH by 7.4 mV at most (base). Adding decap helps mainly by moving the resonance. Up to 0.80 nF would be needed at 20 mOhm, and 1.06 nF (base) and 1.15 nF (ECO revision) in the worst cases of the whole sweep, more than the 0.19 nF of free sites left (1.67 nF fit). The chip's package inductance, and its own decoupling, must therefore be known and kept out of the bands around 138 and 276 MHz before the droop can be signed off.
 
 In place of the share of 0.5, the charge that the die's capacitance gives up in the worst window before the lowest voltage is 0.33 to 0.53 of the cycle's charge away from the resonances, 0.71 at 0.5 nH, and up to 1.35 near a resonance, where the loop moves charge back and forth between the package and the die. The model's limits are that the load is an ideal current source (a real load's current falls with its supply, which damps the loop), that one node stands for the die, and that repeating one cycle forever is the worst case for a resonance.
 

@@ -86,7 +86,8 @@ The lumped loop and its assumptions are described in the specification (*Decoupl
      - 4.1
      - 3.0
      - 2.7
- At a resonance the die's capacitance gives up up to 1.35 times the cycle's charge in the worst window, against the 0.5 that the release 1.1 sizing assumed. The missing decap in the worst swept case is 0.80 nF, where 0.19 nF of free sites are left.
+
+At a resonance the die's capacitance gives up as much as 1.35 times the cycle's charge in the worst window, against the 0.5 that the release 1.1 sizing assumed. The missing decap is up to 0.80 nF at 20 mOhm and up to 1.06 nF (base) and 1.15 nF (ECO revision) over the whole sweep, where 0.19 nF of free sites are left.
 
 Measures ranked
 ---------------

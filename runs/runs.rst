@@ -436,3 +436,13 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - not run
      - 58.06, 59.97, 58.08, 60.00 mW by class (sign-off +0.21%); about 65.2 and 67.3 mW with the SRAMs' joint duty; droop 2.7% to 11.1% over the assumed package inductance
      - *Power profile and droop*
+   * - release 1.4 run, all four databases with the release bars
+     - 31d202b
+     - sign-off
+     - +0.110 (func, slow); +0.114 (7.0 ns)
+     - 0
+     - +0.019 and +0.064 at fast
+     - 0
+     - 0 (kit deck)
+     - databases byte-identical to release 1.3's; PASS, 29, 30, 30, 30 and 30 passed (A1 base run again alone after the kernel killed it for memory)
+     - *Release 1.4*
