@@ -23,8 +23,8 @@ Every figure is sign-off's (the `signoff` command, timing with extracted parasit
 | static IR drop | within 3% per rail | VDD 0.113%, VSS 0.126% | 0.117%, 0.130% | 0.113%, 0.126% | 0.117%, 0.130% |
 | DRC, LVS | clean (kit decks) | 0 markers; LVS passes | same | same | same |
 | power, typical, workload | reported | 57.93 mW | 59.84 mW | 57.96 mW | 59.87 mW |
-| power with the SRAMs' joint duty | reported (`make power-classes`) | 65.2 mW, 84% of it in the clock network | 67.3 mW | 65.2 mW | 67.3 mW |
-| droop, lumped model | 5% | 2.7% to 11.1% over an assumed package inductance of 0.02 to 2 nH (`make droop`) | 2.7% to 11.0% | as A0 | as A0 |
+| power with the SRAMs' joint duty | reported (`make power-classes`) | 65.2 mW, of which the clock network 49.3 mW | 67.3 mW | 65.2 mW | 67.3 mW |
+| droop, lumped model | 5% | 2.7% to 11.1% over an assumed package inductance of 0.02 to 2 nH, at 20 mOhm and 0.70 nF intrinsic (`make droop`) | 2.7% to 11.0% | as A0 | as A0 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | Liberty within 1.2 ps of the block's own timing | same | within 5 ps | same |
 
 ## Status
