@@ -2,7 +2,8 @@
 module cce_fetch_stream
   import cce_pkg::*;
 #(
-  parameter bit PIXEL_PAIR = 1'b1   // 0 for the test stream, which takes one pixel
+  parameter bit PIXEL_PAIR = 1'b1,  // 0 for the test stream, which takes one pixel
+  parameter int FIFO_DEPTH = 3      // pairs, reads in flight included
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -40,6 +41,9 @@ module cce_fetch_stream
 
   localparam int WIDTH = PIXEL_PAIR ? 72 : 64;
   localparam int LIST_DEPTH = 3;
+  localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
+  localparam int LEVEL_BITS = $clog2(FIFO_DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 4);
 
   logic                   job_flush;
   logic [2:0]             filling_slot;  // one-hot, zero when no row fills
@@ -48,7 +52,7 @@ module cce_fetch_stream
   logic [8:0]             staged_word;
   logic                   written;
   logic                   load;
-  logic [2:0]             allocated;
+  logic [COUNT_BITS-1:0]  allocated;
   logic                   request_job;
   logic                   data_room;
   logic                   head_open;
@@ -89,13 +93,13 @@ module cce_fetch_stream
   logic [WIDTH-1:0]       pair_data;
   logic                   push;
 
-  logic [2:0][WIDTH-1:0]  entry_data;
-  logic [2:0]             entry_valid;
-  logic [2:0]             entry_job;
-  logic [2:0]             entry_load;
-  logic [1:0]             read_pointer;
-  logic [1:0]             write_pointer;
-  logic [1:0]             level;
+  logic [FIFO_DEPTH-1:0][WIDTH-1:0] entry_data;
+  logic [FIFO_DEPTH-1:0]  entry_valid;
+  logic [FIFO_DEPTH-1:0]  entry_job;
+  logic [FIFO_DEPTH-1:0]  entry_load;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [LEVEL_BITS-1:0]  level;
 
   logic [8:0]             last_lag_word;
   logic                   pop;
@@ -232,10 +236,11 @@ module cce_fetch_stream
   // REQUEST REGISTER
   // A word leaves the list for the request register only while the FIFO,
   // the reads in flight and the request register together hold fewer than
-  // three pairs. The request register keeps both bank addresses ready for
-  // the arbiters.
-  assign allocated = {2'b00, |request} + {2'b00, sram_valid} + {2'b00, bank_valid} + {1'b0, level};
-  assign data_room = ({2'b00, granted} + {2'b00, sram_valid} + {2'b00, bank_valid} + {1'b0, level}) < 3'(FIFO_DEPTH);
+  // FIFO_DEPTH pairs. The request register keeps both bank addresses ready
+  // for the arbiters.
+  assign allocated = COUNT_BITS'(|request) + COUNT_BITS'(sram_valid) + COUNT_BITS'(bank_valid) + COUNT_BITS'(level);
+  assign data_room = (COUNT_BITS'(granted) + COUNT_BITS'(sram_valid) + COUNT_BITS'(bank_valid) + COUNT_BITS'(level))
+                     < COUNT_BITS'(FIFO_DEPTH);
   assign head_open = (!(|request) || granted) && data_room;
   assign head_keep = (|request) && !granted;
   assign take = head_open && head_valid;
@@ -299,24 +304,41 @@ module cce_fetch_stream
   assign push = bank_valid && !(job_flush && bank_job == job_tag);
 
   // WORD FIFO
-  assign level = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} + {1'b0, entry_valid[2]};
+  // The three-entry FIFO keeps its count and table, so that the netlists
+  // laid out with it stay the same.
+  if (FIFO_DEPTH == 3) begin : g_table
+    assign level = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} + {1'b0, entry_valid[2]};
 
-  always_comb begin
-    case ({read_pointer, level})
-      4'b00_00: write_pointer = 2'd0;
-      4'b00_01: write_pointer = 2'd1;
-      4'b00_10: write_pointer = 2'd2;
-      4'b01_00: write_pointer = 2'd1;
-      4'b01_01: write_pointer = 2'd2;
-      4'b01_10: write_pointer = 2'd0;
-      4'b10_00: write_pointer = 2'd2;
-      4'b10_01: write_pointer = 2'd0;
-      4'b10_10: write_pointer = 2'd1;
-      default: write_pointer = read_pointer;
-    endcase
+    always_comb begin
+      case ({read_pointer, level})
+        4'b00_00: write_pointer = 2'd0;
+        4'b00_01: write_pointer = 2'd1;
+        4'b00_10: write_pointer = 2'd2;
+        4'b01_00: write_pointer = 2'd1;
+        4'b01_01: write_pointer = 2'd2;
+        4'b01_10: write_pointer = 2'd0;
+        4'b10_00: write_pointer = 2'd2;
+        4'b10_01: write_pointer = 2'd0;
+        4'b10_10: write_pointer = 2'd1;
+        default: write_pointer = read_pointer;
+      endcase
+    end
+  end else begin : g_sum
+    logic [POINTER_BITS:0] position;
+
+    always_comb begin
+      level = '0;
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        level = level + LEVEL_BITS'(entry_valid[e]);
+      end
+    end
+
+    assign position = (POINTER_BITS+1)'(read_pointer) + (POINTER_BITS+1)'(level);
+    assign write_pointer = (position >= (POINTER_BITS+1)'(FIFO_DEPTH)) ? POINTER_BITS'(position - FIFO_DEPTH)
+                                                                     : POINTER_BITS'(position);
   end
 
-  for (genvar e = 0; e < 3; e++) begin : g_entry
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data;
 
@@ -362,7 +384,7 @@ module cce_fetch_stream
     if (rst) begin
       read_pointer <= 2'd0;
     end else if (pop) begin
-      read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+      read_pointer <= (read_pointer == POINTER_BITS'(FIFO_DEPTH - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
     end
   end
 
@@ -404,12 +426,12 @@ module cce_fetch_stream
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(pop && level == 2'd0))
+      assert (!(pop && level == '0))
         else $error("fetch FIFO underflow at a pop");
-      assert (!(push && level == 2'd3))
+      assert (!(push && level == LEVEL_BITS'(FIFO_DEPTH)))
         else $error("fetch FIFO overflow");
-      assert (allocated <= 3'(FIFO_DEPTH))
-        else $error("fetch stream holds more than three words");
+      assert (allocated <= COUNT_BITS'(FIFO_DEPTH))
+        else $error("fetch stream holds more than FIFO_DEPTH pairs");
       assert (!(list_write && list_count == 2'(LIST_DEPTH)))
         else $error("word list overflow");
       assert (!(job_flush && flushed_after_kept))

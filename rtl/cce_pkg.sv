@@ -8,7 +8,6 @@ package cce_pkg;
   // PIPELINE
   localparam int WINDOW_LATENCY = 2;      // positions to window pixels
   localparam int RESAMPLER_LATENCY = 3;
-  localparam int FIFO_DEPTH = 3;          // words, reads in flight included
 
   // SETTINGS
   typedef struct packed {
@@ -26,6 +25,11 @@ package cce_pkg;
     logic signed [7:0] slope;              // S, 1/1024 pixel per pixel
     logic signed [9:0] correction;         // D, 1/16 pixel
   } map_entry_t;
+
+  // Fetch FIFO pairs for each REF_PERIODS, from the worst case at a row start
+  function automatic int fetch_fifo_depth(input int ref_periods);
+    return (ref_periods > 2) ? 4 : 3;
+  endfunction
 
   // Reference j lies at ref_multiple(j) pitches.
   function automatic int ref_multiple(input int j);

@@ -194,7 +194,8 @@ module cce_row_buffer #(
     assign stream_granted[s] = slot_grant[0][s] || slot_grant[1][s] || slot_grant[2][s];
 
     cce_fetch_stream #(
-      .PIXEL_PAIR (s != 0)
+      .PIXEL_PAIR (s != 0),
+      .FIFO_DEPTH (cce_pkg::fetch_fifo_depth(REF_PERIODS))
     ) u_stream (
       .clk          (clk),
       .rst          (rst),

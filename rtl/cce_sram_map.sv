@@ -80,8 +80,9 @@ module cce_sram_map (
     pins_expected <= pins_next;
   end
 
-  // Checked once a reset has passed an edge, so that random start values
-  // before the reset acts are not reported.
+  // Checked from the first edge with reset, so that random start values
+  // before it are not reported. Later resets stay in the check, since a pin
+  // register with an asynchronous reset moves only while reset is asserted.
   logic checked;
 
   always_ff @(posedge clk) begin
@@ -89,14 +90,14 @@ module cce_sram_map (
   end
 
   always @(posedge clk) begin
-    if (checked && !rst) begin
+    if (checked) begin
       assert (pins === pins_expected)
         else $error("map SRAM input changed in the low clock phase");
     end
   end
 
   always @(negedge clk) begin
-    if (checked && !rst) begin
+    if (checked) begin
       assert (pins === pins_expected)
         else $error("map SRAM input changed in the high clock phase");
     end
