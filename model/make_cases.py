@@ -806,6 +806,137 @@ def run_map_reset(sc, rng, steps):
     finish(sc)
 
 
+# SIX REFERENCES
+# With six references a row slot serves seven streams, and each stream's FIFO must cover its
+# arbiter wait. The fetch run is made for six whatever REF_PERIODS the other runs are made for,
+# since it needs a design elaborated with six.
+FETCH_REF_PERIODS = 6
+SLOPE_LIMIT = 44                                  # |S| of the steepest maps, 1/1024 pixel per pixel
+FETCH_LARGEST_PITCH = (2048 * 16 - 1) // 3        # 3 x P just below 2,048 pixels
+
+
+def slope_map(rng, slope, centre, run=1, y_offsets=(3, 16), y_slopes=(-30, 31)):
+    """A smooth map whose slopes are all +-slope, rising for run segments from centre and
+    falling back for as many."""
+    entries = []
+    correction = centre
+    ideal = centre
+    for segment in range(SEGMENTS):
+        step = slope if (segment // run) % 2 == 0 else -slope
+        entries.append(pack_entry(correction, step, int(rng.integers(*y_offsets)),
+                                  int(rng.integers(*y_slopes))))
+        end = correction_ends(entries[-1])[1]
+        ideal += ((slope * 63) >> 6) * (1 if step > 0 else -1)
+        correction = end + max(min(ideal - end, 2), -2) + int(rng.integers(-1, 2))
+    assert is_smooth(entries)
+    return entries
+
+
+def gapped_rows(sc, beamlet, gaps, seed, images):
+    """A frame whose rows follow each other after the given idle cycles."""
+    sc.row(beamlet, image=images[0], seed=seed)
+    for index, gap in enumerate(gaps):
+        if gap:
+            sc.idle(beamlet, gap)
+        sc.row(beamlet, image=images[(index + 1) % len(images)], seed=seed + index + 1,
+               tuser=False)
+
+
+def fetch_frames(sc, steps, seed):
+    """Each step commits a set on both beamlets and runs one frame on each with the same gaps."""
+    images = ((0, 2, 3), (1, 3, 0))
+    for sets, gaps in steps:
+        sc.label(f"pitch {sets[0].pitch} and {sets[1].pitch}, gaps {' '.join(map(str, gaps))}")
+        enable(sc, sets)
+        sc.barrier()
+        for beamlet in range(2):
+            gapped_rows(sc, beamlet, gaps, seed + 10 * beamlet, images[beamlet])
+        sc.barrier()
+        seed += 20
+    return seed
+
+
+def new_maps(sc, maps):
+    enable(sc, [Settings(), Settings()])
+    sc.wait_cycles(DRAIN)
+    for beamlet in range(2):
+        load_map(sc, beamlet, maps[beamlet])
+
+
+def run_fetch_ref6(sc, rng):
+    refs = sc.ref_periods
+    assert refs == FETCH_REF_PERIODS
+    flat = [pack_entry(0, 0, 0, 0)] * SEGMENTS
+    start(sc, "fetch streams at six references: row starts, mirrors and steep maps",
+          [flat, flat])
+
+    def pitch_set(pitch, **fields):
+        return make_set(refs, pitch=pitch, **fields)
+
+    sc.label("flat maps, pitch 14.06 pixels: a row right after a first row, then gaps 1, 100 "
+             "and 1000")
+    found = pitch_set(225, mult=54, floor=19400, weights=(38, 45, 43, 43, 45, 42))
+    seed = fetch_frames(sc, [((found, pitch_set(0)), (0, 1, 100, 1000))], 3000)
+
+    sc.label("flat maps, pitches of 0 to 5 pixels, rows back to back")
+    small = [(pitch_set(pitch), pitch_set(pitch + 8)) for pitch in (0, 16, 32, 48, 72)]
+    seed = fetch_frames(sc, [(sets, (0, 0)) for sets in small], seed)
+
+    # The reference at -m pitches leaves its mirror at pixel 7 or 15, once with the pitch
+    # just past the pixel before and once exactly at that pixel.
+    sc.label("flat maps, mirror switches of k = -1, -2 and -3 near the row start")
+    switches = [pitch for multiple in (1, 2, 3) for pixel in (7, 15)
+                for pitch in (16 * (pixel - 1) // multiple + 1, 16 * pixel // multiple)]
+    pairs = [(pitch_set(switches[i]), pitch_set(switches[i + 1]))
+             for i in range(0, len(switches), 2)]
+    seed = fetch_frames(sc, [(sets, (0,)) for sets in pairs], seed)
+
+    sc.label("beamlet 0: correction about -500 sixteenths at slope 16; beamlet 1: slope limit")
+    new_maps(sc, [slope_map(rng, 16, -500), slope_map(rng, SLOPE_LIMIT, 0)])
+    seed = fetch_frames(sc, [((pitch_set(627), pitch_set(16)), (100, 0, 1, 1000)),
+                             ((pitch_set(600), pitch_set(48)), (0, 0))], seed)
+
+    sc.label("slope limit on both beamlets, small and largest pitch")
+    new_maps(sc, [slope_map(rng, SLOPE_LIMIT, -200, run=8),
+                  slope_map(rng, SLOPE_LIMIT, -20, run=4)])
+    largest = FETCH_LARGEST_PITCH
+    seed = fetch_frames(sc, [((pitch_set(240), pitch_set(largest)), (0, 1, 100, 1500)),
+                             ((pitch_set(largest - 100), pitch_set(64)), (0, 0))], seed)
+
+    # A pitch committed during a row takes effect at a tuser right after it. The first pitch puts
+    # the last pop of k = -3 at pixel 4,095, and the second makes 3 x p cross 8 pixels near
+    # pixel 0 on slopes of +-15, so that k = -3 pops at pixels 0, 1, 8 and 9.
+    sc.label("new frame right after a row, k = -3 popping at pixels 0, 1, 8 and 9")
+    new_maps(sc, [zigzag_map(15, -300, 6)] * 2)
+    for first, second in ((309, 342), (351, 342), (393, 342)):
+        enable(sc, [pitch_set(first), pitch_set(first)])
+        sc.barrier()
+        before = sc.pixel_count[0]
+        for beamlet in range(2):
+            sc.row(beamlet, image=1, seed=seed, tuser=True)
+            sc.row(beamlet, image=2, seed=seed + 1, tuser=True)
+            sc.row(beamlet, image=3, seed=seed + 2, tuser=False)
+        sc.program(0, pitch_set(second))
+        sc.program(1, pitch_set(second))
+        sc.wait_pixels(0, before + 2500)
+        sc.command(3, deadline=(0, before + 3700))
+        sc.barrier()
+        seed += 3
+    finish(sc)
+
+
+def zigzag_map(slope, first, run):
+    """Every slope at +-slope, turning every run segments, with y offsets and slopes of zero."""
+    entries = []
+    correction = first
+    for segment in range(SEGMENTS):
+        step = slope if (segment // run) % 2 == 0 else -slope
+        entries.append(pack_entry(correction, step, 0, 0))
+        correction = (64 * correction + step * 63) >> 6
+    assert is_smooth(entries)
+    return entries
+
+
 RUNS = {
     "workload": (run_workload, "sustained frame on both beamlets, throughput and latency"),
     "rows": (run_rows, "rows of wrong length, missing markers, gaps and a reset in mid-row"),
@@ -822,6 +953,11 @@ RUNS = {
                      "minimum-length resets swept across settings commits"),
     "map_reset": (lambda sc, rng: run_map_reset(sc, rng, 96),
                   "rst_n at random phases during map writes"),
+}
+
+# Runs made for a fixed REF_PERIODS, each for a bench model elaborated with it
+FIXED_RUNS = {
+    "fetch_ref6": (run_fetch_ref6, "fetch streams at six references", FETCH_REF_PERIODS),
 }
 
 
@@ -844,11 +980,13 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     images = make_images(IMAGE_SEED)
     write_images(os.path.join(args.out, "images.hex"), images)
-    for index, (name, (function, title)) in enumerate(RUNS.items()):
+    runs = [(name, function, title, args.ref_periods) for name, (function, title) in RUNS.items()]
+    runs += [(name, function, title, refs) for name, (function, title, refs) in FIXED_RUNS.items()]
+    for index, (name, function, title, ref_periods) in enumerate(runs):
         if args.runs and name not in args.runs:
             continue
         rng = np.random.default_rng(1000 + index)
-        sc = Scenario(name, title, args.ref_periods, images, 1000 + index,
+        sc = Scenario(name, title, ref_periods, images, 1000 + index,
                       ring_phase_ps=int(rng.integers(0, 40000)))
         function(sc, rng)
         rows = sc.write_file(os.path.join(args.out, f"{name}.cases"))

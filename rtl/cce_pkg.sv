@@ -28,7 +28,7 @@ package cce_pkg;
 
   // Fetch FIFO pairs for each REF_PERIODS, from the worst case at a row start
   function automatic int fetch_fifo_depth(input int ref_periods);
-    return (ref_periods > 2) ? 4 : 3;
+    return (ref_periods > 4) ? 5 : (ref_periods > 2) ? 4 : 3;
   endfunction
 
   // Reference j lies at ref_multiple(j) pitches.

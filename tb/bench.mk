@@ -22,11 +22,12 @@ cases:
 check-model:
 	python3 model/test_forssa_model.py
 
+BENCH_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module forssa_cce_tb \
+    -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique
+
 $(BENCH_DIR)/obj/Vforssa_cce_tb: $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module forssa_cce_tb \
-	    -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
-	    --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_SRAM)
+	$(BENCH_VERILATE) --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_SRAM)
 
 bench: $(BENCH_DIR)/obj/Vforssa_cce_tb
 	@failed=0; \
@@ -40,3 +41,53 @@ bench: $(BENCH_DIR)/obj/Vforssa_cce_tb
 	    fi; \
 	done; \
 	exit $$failed
+
+# SIX REFERENCES
+# The fetch run at six references has a Verilator model of its own. Its case file is always made
+# for six, whatever REF_PERIODS the other cases are made for.
+BENCH_REF6_RUNS = fetch_ref6
+BENCH_REF6_DIR = build/bench_ref6
+
+$(BENCH_REF6_DIR)/obj/Vforssa_cce_tb: $(BENCH_RTL) $(BENCH_TB)
+	mkdir -p $(BENCH_REF6_DIR)
+	$(BENCH_VERILATE) -DBENCH_REF_PERIODS=6 --Mdir $(BENCH_REF6_DIR)/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_SRAM)
+
+.PHONY: bench-ref6
+bench-ref6: $(BENCH_REF6_DIR)/obj/Vforssa_cce_tb
+	@failed=0; \
+	for run in $(BENCH_REF6_RUNS); do \
+	    $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_REF6_DIR)/$$run.log 2>&1; \
+	    if grep -q "^BENCH PASS$$" $(BENCH_REF6_DIR)/$$run.log \
+	        && ! grep -q "BENCH FAIL\|%Error" $(BENCH_REF6_DIR)/$$run.log; then \
+	        echo "$$run: pass"; \
+	    else \
+	        echo "$$run: FAIL (see $(BENCH_REF6_DIR)/$$run.log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# FETCH SEARCH
+# Random pairs and triples of rows at four and six references, outside CI. Each REF_PERIODS
+# runs SEARCH_JOBS cases at a time for SEARCH_MINUTES, and the failing cases are kept in
+# build/search_refN/failures.
+SEARCH_MINUTES ?= 10
+SEARCH_JOBS ?= 2
+SEARCH_SEED ?= 1
+
+build/search_ref%/obj/Vforssa_cce_tb: $(BENCH_RTL) $(BENCH_TB)
+	mkdir -p build/search_ref$*
+	$(BENCH_VERILATE) -DBENCH_REF_PERIODS=$* --Mdir build/search_ref$*/obj $(BENCH_RTL) $(BENCH_TB) $(BENCH_SRAM) \
+	    > build/search_ref$*/verilator.log 2>&1 || { tail -n 30 build/search_ref$*/verilator.log; exit 1; }
+
+.PHONY: fetch-search
+fetch-search: build/search_ref4/obj/Vforssa_cce_tb build/search_ref6/obj/Vforssa_cce_tb
+	@status=0; pids=""; \
+	for refs in 4 6; do \
+	    OMP_NUM_THREADS=1 python3 scripts/fetch_search.py --ref-periods $$refs \
+	        --bench build/search_ref$$refs/obj/Vforssa_cce_tb --work build/search_ref$$refs \
+	        --seed $(SEARCH_SEED) --minutes $(SEARCH_MINUTES) --jobs $(SEARCH_JOBS) \
+	        > build/search_ref$$refs/search_seed$(SEARCH_SEED).log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for refs in 4 6; do tail -n 1 build/search_ref$$refs/search_seed$(SEARCH_SEED).log; done; \
+	exit $$status

@@ -36,7 +36,15 @@ module forssa_cce_tb;
   logic [7:0]  ring_out_data;
   logic [8:0]  scan_out;
 
+  // The gate-level netlists have no REF_PERIODS parameter, so the bench overrides it only in
+  // builds that define BENCH_REF_PERIODS.
+`ifdef BENCH_REF_PERIODS
+  forssa_cce #(
+    .REF_PERIODS (`BENCH_REF_PERIODS)
+  ) dut (
+`else
   forssa_cce dut (
+`endif
     .pix0_tdata     (pix_tdata[0]),
     .pix0_tvalid    (pix_tvalid[0]),
     .pix0_tlast     (pix_tlast[0]),

@@ -8,7 +8,7 @@
  
    // CLOCKS AND RESETS
    real  period_ns = 7.25;
-@@ -364,6 +365,8 @@
+@@ -372,6 +373,8 @@
      end else if (ring_out_valid === 1'b1) begin
        ring_rx_data.push_back(int'(ring_out_data));
        ring_rx_cycle.push_back(ring_cycle);
@@ -17,7 +17,7 @@
      end
    end
  
-@@ -666,6 +669,9 @@
+@@ -674,6 +677,9 @@
              if (dif_tdata[b][15:10] !== {6{dif_tdata[b][9]}})
                fail($sformatf("beamlet %0d row %0d pixel %0d: dif_tdata %04x not sign-extended",
                               b, entry, x, dif_tdata[b]));
@@ -27,7 +27,7 @@
              if (dif_tlast[b] !== (x == ROW_PIXELS - 1))
                fail($sformatf("beamlet %0d row %0d: dif_tlast is %0b at pixel %0d", b, entry,
                               dif_tlast[b], x));
-@@ -916,8 +922,8 @@
+@@ -924,8 +930,8 @@
      pix_tuser = '{1'b0, 1'b0};
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      verbose = $test$plusargs("verbose");
