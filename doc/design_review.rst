@@ -44,7 +44,7 @@ First review
      - Asynchronous reset assertion at SRAM pins. A reset shortly after a map SRAM edge during a write drops ``A_ADDR`` inside its hold window while ``A_WEN`` is high, so the write can land on another entry.
      - high
      - The core reset is synchronous in assertion and release, so every register in front of an SRAM pin changes only at clock edges.
-     - Assertion in both SRAM wrappers that no input changes between rising edges, with ``rst_n`` asserted at random phases during map writes in run ``map_reset``, then a frame against the model.
+     - The synchronous core reset. The map wrapper's check compares the pin registers with a copy at both clock edges, through every reset after the first, and the bank wrapper's check compares the pins before each rising edge with those sampled at the falling edge, so it sees moves in the low phase only. Run ``map_reset`` asserts ``rst_n`` at random phases during map writes, then checks a frame against the model. Sign-off's setup and hold at the SRAM pins cover the edges themselves.
    * - R7
      - Pin channels over capacity. Beamlet 1's shared channel for slots 0 and 1 (90 um, four banks) must pass about 368 nets through one mouth, 86 to 98% of its Metal3 and Metal5 tracks, and the 61-um map channel 104 to 119%. With the platform's 40-um halo the channels keep almost no rows for read registers and ties.
      - high
@@ -94,7 +94,7 @@ The second review worked cases through the specification. Each case held for the
      - The enable registers at the SRAM took a synchronous reset from a synchronizer whose output asserts asynchronously. A reset shortly before an edge during a map write changes the address register's input through asynchronously reset logic while the write enable still reads 1.
      - high
      - The core reset is asserted and released synchronously, and all core logic uses it as a synchronous reset.
-     - SRAM wrapper assertions, and ``rst_n`` falling at many phases during map writes in run ``map_reset``, with the map checked by a later frame.
+     - The synchronous core reset, the map wrapper's check in both clock phases through every reset after the first, the bank wrapper's check in the low phase, and ``rst_n`` falling at many phases during map writes in run ``map_reset``, with the map checked by a later frame. Sign-off's setup and hold at the SRAM pins cover the edges themselves.
    * - S4
      - Software has written a new pitch but not yet the thresholds or the commit when the core is reset alone. Answered from the working registers, the core would image with a set that nobody committed.
      - high

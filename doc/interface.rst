@@ -195,7 +195,7 @@ Registers are 8 bits. Unlisted addresses and bits read zero and ignore writes. W
 
 ``INFO`` is the same on both revisions, since software compares its whole byte with ``REF_PERIODS``. ``REVISION`` is new on A1. On A0 address 0x03 is unlisted and reads 0, so software tells the revisions apart by reading it.
 
-``STATUS`` bits 1 to 6 and the counts are the core's values as last reported by the status transfer, which repeats about every six ``ring_clk`` cycles. They read zero after a ring reset until the first report. While the core is in reset they keep the last report from before it, and the first report after a core reset comes 31 ``clk`` cycles after the core leaves reset. Command busy is the ring side's own.
+``STATUS`` bits 1 to 6 and the counts are the core's values as last reported by the status transfer. A change in the core shows in ``STATUS`` and the counts within 12 ``ring_clk`` cycles. They read zero after a ring reset until the first report. While the core is in reset they keep the last report from before it, and the first report after a core reset comes 31 ``clk`` cycles after the core leaves reset. Command busy is the ring side's own. It reads 1 from a write of ``COMMAND`` until the core has taken every transfer queued, and from a core reset until the core has the sets it waits for.
 
 Commands
 --------
@@ -218,6 +218,8 @@ Sharing and order
      - never meet: a write is done only while the beamlet is disabled and drained, and refused otherwise.
    * - a committed set and a frame start in the same cycles
      - the order is free: the set applies at that frame's first row or at the next frame's.
+   * - a frame start within 16 cycles before the last output transfer of a row that holds the other shadow set
+     - the order is free: a pending set applies at that frame or at the next.
    * - a commit while a set is pending in the core
      - the later set replaces the pending one. A set in use by a row is never replaced.
    * - two commits of one beamlet while its transfer is queued
@@ -240,7 +242,7 @@ Resets seen at the ports
      - seen at the ports
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - from the third ``clk`` edge after ``rst_n`` falls, ``difB_*`` are low. The core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Pixels are discarded from the start of the reset until the beamlet's set has arrived from the ring side and a ``tuser`` follows. ``STATUS`` shows the wait. The ring keeps working. A commit made during a core reset may reach the core as the set it waits for or, if the ring side had already sent the committed copy, as a pending set.
+     - from the third ``clk`` edge after ``rst_n`` falls, ``difB_*`` are low. The core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Pixels are discarded from the start of the reset until the beamlet's set has arrived from the ring side and a ``tuser`` follows. That set becomes the current set when it arrives, not a pending set. ``STATUS`` shows the wait. The ring keeps working. A commit made during a core reset may reach the core as the set it waits for or, if the ring side had already sent the committed copy, as a pending set.
    * - ``ring_rst_n``
      - 2 ``ring_clk`` cycles
      - ``ring_out_*`` are low while it is low. The ring side leaves reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises, and a packet whose first byte is sampled at the third edge or later is handled. Registers other than ``INFO`` and ``REVISION``, and the committed sets, read zero afterwards. Output pixels go on at the core's last sets.

@@ -54,7 +54,7 @@ A row is accepted only when its ``tlast`` comes with its 4,096th pixel. The writ
 - A row starts with the first transfer after a row end, or with a transfer carrying ``tuser``.
 - ``tlast`` on the 4,096th pixel accepts the row.
 - ``tlast`` before the 4,096th pixel drops the row (a short row).
-- A 4,096th pixel without ``tlast`` drops the row (a long row). The writer then discards input up to and including the next ``tlast``.
+- A 4,096th pixel without ``tlast`` drops the row (a long row). The writer then discards input up to and including the next ``tlast``, a ``tuser`` transfer among it included.
 - ``tuser`` on a pixel other than the first of a row drops the partial row, and that pixel starts a new row.
 
 Each dropped row adds one to the beamlet's drop count. The next accepted row after a drop is treated as the first row of a frame. After a core reset, and while the beamlet is disabled, input is discarded until a transfer with ``tuser``. Discarded input is not counted.
@@ -72,13 +72,56 @@ Each slot has two single-port 256 x 64 banks: word *w* lies in bank *w* mod 2 at
 
 Each slot has one arbiter for its two banks. The writer goes first. Among the streams the grant is round-robin. The order in which streams are served has no effect on the output. The arbiter path is fixed to one cycle from the request registers to the SRAM pins, and read data is registered at each bank, so a granted read reaches the stream's FIFO three cycles after its request register was loaded.
 
-Each stream has a request register, a word FIFO of three entries (entries and reads in flight together never exceed three) and a window register of 72 bits (a word and the first pixel of the next). The streams run ahead of the compare on the same position sequence, computed by a second copy of the position generator (the lead generator). The lead generator steps one pixel per cycle while every stream that needs a new word pair at that pixel has room for it, and stalls otherwise. A stream needs a new pair when the word address of its position differs from that of its previous pixel, and at pixel 0. A two-entry queue between the lead generator and the streams lets the generator's pipeline move on its own registered room, so that the streams' decision never reaches back into it.
+Each stream has a request register, a word FIFO and a window register of 72 bits (a word and the first pixel of the next). The FIFO holds *D* pairs, the request register and the reads in flight counted in: *D* is 3 with ``REF_PERIODS`` = 2, 4 with 4 and 5 with 6 (*FIFO depth* below). The streams run ahead of the compare on the same position sequence, computed by a second copy of the position generator (the lead generator). The lead generator steps one pixel per cycle while every stream that needs a new word pair at that pixel has room for it, and stalls otherwise. A stream needs a new pair when the word address of its position differs from that of its previous pixel, and at pixel 0. A two-entry queue between the lead generator and the streams lets the generator's pipeline move on its own registered room, so that the streams' decision never reaches back into it.
 
-The compare side (the lag generator) computes the same positions at one pixel per cycle without stalling. Each stream pops its FIFO into its window whenever the word address changes, and at pixel 0. Because both generators see the same sequence, the FIFO holds exactly the words in the order the window needs them. An empty FIFO at a pop is a design error, and the RTL has an assertion on it. It cannot happen while the settings keep each reference's position sequence free of backward jumps except for its one mirror switch: the pitch times the largest \|*k*\| below 2,048 pixels, and the pitch correction continuous across segment boundaries to within a quarter pixel (\|*pc* at pixel 0 of a segment minus *pc* at pixel 63 of the one before\| at most 4). Maps that meet this are called smooth below. Outside these ranges the differences and flags of a row are not specified. With ``REF_PERIODS`` = 6 the row slot's one read per cycle is not enough at the steepest slopes (\|``S``\| above about 32), so that configuration also needs gentler maps.
+The compare side (the lag generator) computes the same positions at one pixel per cycle without stalling. Each stream pops its FIFO into its window whenever the word address changes, and at pixel 0. Because both generators see the same sequence, the FIFO holds exactly the words in the order the window needs them. An empty FIFO at a pop is a design error, and the RTL has an assertion on it. It cannot happen while the settings keep each reference's position sequence free of backward jumps except for its one mirror switch: the pitch ``P`` times the largest \|*k*\| below 2,048 pixels, and the pitch correction continuous across segment boundaries to within a quarter pixel (\|*pc* at pixel 0 of a segment minus *pc* at pixel 63 of the one before\| at most 4). Maps that meet this are called smooth below. With ``REF_PERIODS`` = 6 every slope must also lie within \|``S``\| of 44. Outside these ranges the differences and flags of a row are not specified.
 
 When the lead generator finishes row *r*, it starts the row that is being written, if any, and prefetches its first words while it is still arriving. The upper streams of row *r* + 1 read row *r*, which is complete. The lower streams and the test stream read the filling slot within the written-word count.
 
 If the row that the lead generator is prefetching is dropped, the streams discard that row's words (FIFO entries and reads in flight are tagged with the lead's job), keep the words of the row being compared, and the lead generator restarts at pixel 0 on the next row.
+
+FIFO depth
+~~~~~~~~~~
+
+The depth is set by a row start, where every stream pops at pixel 0. We count cycles from the compare's pixel 0 of row *r*. A stream takes a pair into its request register in cycle *c* only while it holds fewer than *D* pairs, and its next pair in the grant cycle at the earliest. The pair is requested from cycle *c* + 1, waits *w* cycles for its grant and can be popped from cycle *c* + *w* + 4. Round robin grants a waiting stream after at most *N* - 1 others, *N* being the streams on its slot: the test stream and the lower streams on row *r*'s slot (*N* = ``REF_PERIODS`` + 1) and the upper streams on row *r* - 1's (*N* = ``REF_PERIODS``). The writer is on the third slot by then.
+
+The worst case combines three things.
+
+- Row *r* follows row *r* - 1 at once, and the stream's last pop of row *r* - 1 is at its pixel 4,095. The stream then holds *D* - 1 pairs of row *r* at pixel 0 and takes pair *D* in cycle 0. After a gap it holds *D*.
+- The pitch is small, so every stream pops again within a few pixels of pixel 0 and keeps requesting. Each request then waits the full *N* - 1 cycles, and pair *D* + *m* can be popped from cycle (*m* + 1) *N* + 3.
+- A reference at -\|*k*\| has its mirror switch right after a word change. With \|*k*\| x *p* between 4 and 5 pixels it pops at pixels 0, 4, 5, 13 and 21. Where a slope carries \|*k*\| x *p* across 8 pixels near pixel 0, the pops come at 0, 1, 8, 9 and 17. Over flat maps and maps of every slope (up to 44 at six references) we found no earlier third, fourth or fifth pop than pixels 5, 9 and 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REF_PERIODS``
+     - *N* on row *r*'s slot
+     - *D*
+     - pair *D* ready from cycle
+     - pair *D* popped from cycle
+   * - 2
+     - 3
+     - 3
+     - 5 (see below)
+     - 5
+   * - 4
+     - 5
+     - 4
+     - 8
+     - 9
+   * - 6
+     - 7
+     - 5
+     - 10
+     - 17
+
+One pair less would not do at 4 or 6 references: pair 3 would be ready from cycle 8 and popped at 5, or pair 4 ready from 10 and popped at 9. The pairs after pair *D* stay ahead, since each comes *N* cycles after the one before and the pops come at least 7 pixels apart on average.
+
+At ``REF_PERIODS`` = 2 the count gives cycle 6 for pair 3, but that pair waits one cycle at most. The test stream's last pop of row *r* - 1 is at pixel 4,088, so it holds three pairs at pixel 0 and requests from cycle 2, and as stream 0 it is granted only while no stream after the last one served waits. Only the other lower stream can come first.
+
+The pairs held at pixel 0 were taken at earlier pops of row *r* - 1. Their requests also wait for the writer's last words of row *r* and, on the upper streams' slot, for the last requests of the lower and test streams for row *r* - 1, which are granted by its pixel 4,092. Counted the same way, each is ready for its pop.
+
+Past the start, a stream that keeps requesting is granted at least once every *N* cycles. Its reference moves by at most 1 + \|*k*\| (\|``S``\| + 4) / 1024 pixels a pixel on average (the slope, and a quarter pixel of correction at each segment boundary) and needs a pair for every word it enters. At six references the reference at *k* = +-3, on a slot of seven streams, keeps up while 8 / (1 + 3 (\|``S``\| + 4) / 1024) is at least 7, which holds up to \|``S``\| = 44. The FIFO absorbs the rounding of single steps. With four references (\|*k*\| up to 2, *N* = 5) and with two (\|*k*\| = 1, *N* = 3) every slope keeps up.
 
 Shift generator
 ---------------
@@ -129,7 +172,7 @@ For pixel *x* (0 to 4095) of a row, with the row's pitch ``P`` (14 bits, unsigne
    q  = 64*Y + T*o
    fy = clamp((|k|*q) >>> 6, 0, 15)        y fraction, 1/16 row
 
-A reference beyond either end of the row is thus replaced by its mirror on the other side, and the clamp keeps the pixel pair *xi*, *xi* + 1 inside the row. The test pixel is pixel *x* of row *r*. With \|*k*\| x ``P`` below 2,048 pixels and a smooth map, the mirror always lies inside the row.
+A reference beyond either end of the row is thus replaced by its mirror on the other side, and the clamp keeps the pixel pair *xi*, *xi* + 1 inside the row. The test pixel is pixel *x* of row *r*. With \|*k*\| x *p* below 2,048 pixels the mirror lies inside the row. Otherwise the clamp holds the reference at one end of the row.
 
 Each generator holds the entries of its current and next segment and refills the next one from the map SRAM while it crosses the current segment. Between rows it holds entries 0 and 1. After a map write it reloads them.
 
@@ -199,9 +242,9 @@ A beamlet's settings form one set: enable, pitch ``P``, multiple ``M``, floor ``
 In the core each beamlet has a pending set ``P`` and two shadow sets ``S[0]`` and ``S[1]``, and a current tag. Each row is tagged at its first pixel with the current tag. Its fetch streams, its shift generators and its compare all use the shadow set of its tag, so one row never mixes two sets.
 
 - A committed set arriving in the core replaces the pending set.
-- At the first pixel of a row that starts with ``tuser``, a pending set is moved into the shadow set that the current tag does not name, and the current tag changes, provided no row in the pipeline still uses that shadow set. Otherwise it waits for the next frame start. With frames of two rows or more it never waits.
+- At the first pixel of a row that starts with ``tuser``, a pending set is moved into the shadow set that the current tag does not name, and the current tag changes, provided no row in the pipeline still uses that shadow set. Otherwise it waits for the next frame start. With frames of two rows or more it never waits, except for an enabling set that follows a disable while the last row before the disable is still compared.
 - A pending set that disables the beamlet is applied in the same way, but at the next row end, or at once if no row is arriving. Rows already accepted are still compared.
-- A disabled beamlet discards its input. It is enabled by a pending set with enable 1, which applies at the next ``tuser``.
+- A disabled beamlet discards its input. It is enabled by a pending set with enable 1, which applies at the next ``tuser`` with the same exception.
 
 Map writes
 ~~~~~~~~~~
@@ -231,7 +274,7 @@ Resets
 
 ``ring_rst_n`` resets the ring domain asynchronously and is released through a two-flop synchronizer. The minimum length of ``ring_rst_n`` is 2 ``ring_clk`` cycles.
 
-A core reset alone clears the writers, slot pointers, streams, generators, compares, pending and shadow sets, and the status counts. The maps keep their contents. The core then requests both committed sets from the ring side and discards each beamlet's input until that beamlet's set has arrived and a ``tuser`` follows. The status register shows the wait.
+A core reset alone clears the writers, slot pointers, streams, generators, compares, pending and shadow sets, and the status counts. The maps keep their contents. The core then requests both committed sets from the ring side and discards each beamlet's input until that beamlet's set has arrived and a ``tuser`` follows. That set becomes the current set when it arrives, not a pending set. The status register shows the wait.
 
 A ring reset alone clears the ring node, the working registers and the committed copies (to zero, so disabled) and the ring's view of the status. The core keeps running on its sets.
 

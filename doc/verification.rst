@@ -13,7 +13,7 @@ Model and cases
 
 Every run loads both maps through the ring before it images, because the map SRAMs start with unknown contents. Unless a run needs a special map, the maps have a y offset in every segment, so the row above always counts in the references.
 
-Pixels are formed in the bench from one of eight 4,096-pixel images in ``tests/cases/images.hex`` plus xorshift noise from a per-row seed, and the model forms them the same way, so the case files stay small (about 660 kB in all). The files are made for ``REF_PERIODS`` = 2, the value the RTL is built with. The bench reads ``INFO`` first and stops with BENCH FAIL when the design reports another value. ``make cases`` with ``REF_PERIODS`` set regenerates them for 4 or 6.
+Pixels are formed in the bench from one of eight 4,096-pixel images in ``tests/cases/images.hex`` plus xorshift noise from a per-row seed, and the model forms them the same way, so the case files stay small (about 660 kB in all). The files are made for ``REF_PERIODS`` = 2, the value the RTL is built with, except ``fetch_ref6.cases`` (*Six references* below). The bench reads ``INFO`` first and stops with BENCH FAIL when the design reports another value. ``make cases`` with ``REF_PERIODS`` set regenerates them for 4 or 6.
 
 The model's arithmetic is checked on hand-worked examples, clamps, mirrors and both ends of the saturation ranges in ``model/test_forssa_model.py`` (plain script or pytest).
 
@@ -54,7 +54,7 @@ Where the specification allows two outcomes, the bench accepts exactly those two
 - A set or map write cut by a reset has landed or not. For a set, each later row must match the model at the old or the new set, and every row of that outcome the same one. For a map entry, each 64-pixel segment follows its own entry, so each segment must match the old or the new entry, and the same in every row of the frame.
 - A row whose output is under way when ``rst_n`` falls may be complete, cut, or missing. Its segments that did come out must match.
 
-Each run that sweeps resets prints how many cut transfers landed. Every map written in a run keeps the pitch correction continuous to within a quarter pixel between segments, and the pitch times the largest \|*k*\| stays below 2,048 pixels, because outside those ranges the specification leaves the output open. The generator refuses a row outside them.
+Each run that sweeps resets prints how many cut transfers landed. Every map written in a run keeps the pitch correction continuous to within a quarter pixel between segments, and the pitch ``P`` times the largest \|*k*\| stays below 2,048 pixels, because outside those ranges the specification leaves the output open. The generator refuses a row outside them.
 
 Runs
 ----
@@ -114,7 +114,7 @@ Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one 
      - R5
      - 2.5 s
    * - ``map_reset``
-     - 192 map writes with ``rst_n`` falling from 120 ps before to 120 ps after a ``clk`` edge at a random time in the transfer, then frames that check every entry written before each reset. The SRAM wrappers' assertions check that no SRAM input changes between edges.
+     - 192 map writes with ``rst_n`` falling from 120 ps before to 120 ps after a ``clk`` edge at a random time in the transfer, then frames that check every entry written before each reset. The map wrapper's assertion checks its pins at both clock edges through every reset after the first, and the bank wrapper's checks them before each rising edge against the falling edge, so in the low phase only.
      - R6, S3
      - 1.3 s
 
@@ -128,6 +128,89 @@ Metal revision A1 (*Forssa-CCE specification*, section *Metal revision A1*) is t
 - ``config`` writes ``REVISION`` (it stays 1) and sends reads, writes, finished packets and four-byte runs with address 0x03 past the slice for other slices. Each is followed by a packet whose address byte has bit 0 clear, and the bench checks that every passing byte leaves unchanged.
 
 The patched bench also fails on any difference of -512 and on ``ring_out_data`` that is not zero while ``ring_out_valid`` is low. ``make a1-bench`` runs all twelve runs on A1's RTL, and ``make a1-bench-a0-fails`` runs them on the frozen RTL, where exactly ``config``, ``extremes`` and ``ring_reset`` must fail, ``extremes`` at the -512 pixels and the other two on ``REVISION``. CI runs both. In scratch builds that were not kept, five wrong versions of the fix were each caught by the patched bench: the difference term at the register's D pin (outputs not zero while ``tvalid`` is low), and the revision term keyed on the address alone or missing one of its three conditions (passing packets changed). The ``extremes`` run takes 1.05 s on A1.
+
+Six references
+--------------
+
+The slice is built with two references, but the RTL takes 4 and 6, and at 6 a fetch FIFO of three pairs ran dry at a row start. Run ``fetch_ref6`` checks the fetch streams on a model elaborated with six references. Its case file is always made for six, whatever ``REF_PERIODS`` the other cases are made for. The gate-level netlists have no parameters, so the bench passes ``REF_PERIODS`` to ``forssa_cce`` only in builds that define ``BENCH_REF_PERIODS``. ``make bench-ref6`` builds that model in ``build/bench_ref6`` and runs the case, and CI runs it after ``function``. It is not one of sign-off's twelve bench runs, so coverage and mutants do not see it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - maps
+     - frames, each on both beamlets
+     - why
+   * - flat
+     - Pitch 225 (14.06 pixels) with ``M`` 54, ``F`` 19,400 and weights 38, 45, 43, 43, 45 and 42: a first row, a row right after it, then rows after gaps of 1, 100 and 1,000 cycles. Beamlet 1 takes pitch 0.
+     - the row start that ran dry, in beamlet 0's stream 3 (*k* = -1) at pixel 15 of the second row
+   * - flat
+     - Pitches of 0 to 5 pixels, three rows back to back.
+     - smallest pitches
+   * - flat
+     - The mirror switch of *k* = -1, -2 and -3 at pixel 7 or 15, with the pitch just past the pixel before or exactly at it (97, 112, 225, 240, 49, 56, 113, 120, 33, 37, 75 and 80 sixteenths), two rows back to back.
+     - mirror switches near the row start
+   * - correction about -500 sixteenths, slopes of +-16 (beamlet 0), slopes at the limit (beamlet 1)
+     - Pitch 627 with gaps of 100, 0, 1 and 1,000 cycles, pitch 600 back to back. Beamlet 1 at 1 and 3 pixels.
+     - the second row start that ran dry, at pitch 627 after a gap of 100 cycles
+   * - slopes at the limit, ramps of 8 and 4 segments
+     - 15 pixels and the largest pitch (10,922, so 3 x ``P`` is just below 2,048 pixels) with gaps of 0, 1, 100 and 1,500 cycles, then 10,822 and 4 pixels back to back.
+     - steep maps at small and large pitch
+   * - slopes of +-15 from -300 sixteenths, turning every 6 segments
+     - A row at pitch 309, 351 or 393, where *k* = -3 pops last at pixel 4,095, then at once a new frame of two rows at pitch 342, committed during the first row.
+     - *k* = -3 popping at pixels 0, 1, 8 and 9 of the new frame with the stream holding one pair less (*Forssa-CCE specification*, *FIFO depth*)
+
+The slope limit is ``SLOPE_LIMIT`` in ``model/make_cases.py`` (44, in 1/1024 pixel per pixel). The run checks 57 rows on each beamlet in 10 s. On the frozen RTL, with three pairs at every ``REF_PERIODS``, it stops at the first row start with "fetch FIFO underflow at a pop" in beamlet 0's stream 3, and the differences of that row are wrong from pixel 8. In scratch builds that were not kept, the frozen RTL also failed without the first frame (at pitch 225 among the mirror switches), with the map frames alone (at pitch 627 after the gap of 100 cycles) and on the new-frame frames alone (stream 11, *k* = -3). On flat maps with two rows back to back at each pitch from 0 to 399 sixteenths, it failed only at 97 to 106, 118 to 120 and 225 to 234, so the frames at the smallest pitches and the switches of *k* = -3 do not see that fault.
+
+``make fetch-search`` runs random cases at four and six references outside CI (``scripts/fetch_search.py``), and the script takes 2 as well. Each case loads a map on each beamlet and runs two or three frames of two or three rows on both. A map is flat, has every slope at one random \|``S``\| up to the limit in ramps of 1 to 8 segments, or has random slopes up to it. A pitch is small (0 to 8 pixels), places a mirror switch at pixel 1 to 64, lies between 8 and 187 pixels, or lies within 1,500 sixteenths of the largest. Gaps run from 0 to 4,000 cycles. ``--small`` keeps the pitches small and ``--back-to-back`` the gaps at 0. Every case follows from the seed and its number, and failing cases are kept with their logs in the work folder. The runs of 26 December 2026, two cases at a time each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``REF_PERIODS``, draw
+     - time
+     - cases
+     - rows
+     - failed
+   * - frozen (three pairs)
+     - 4, small pitches back to back, seed 21
+     - 6 min
+     - 491
+     - 6,187
+     - 5 (streams 2, 3 and 5)
+   * - four pairs at 4 and 6 (commit 62b0865)
+     - 4, all draws, seed 1
+     - 22 min
+     - 2,192
+     - 27,382
+     - 0
+   * - four pairs at 4 and 6 (commit 62b0865)
+     - 6, all draws, seed 1
+     - 22 min
+     - 1,667
+     - 20,747
+     - 0
+   * - five pairs at 6 (this RTL)
+     - 6, all draws, seed 11
+     - 12 min
+     - 685
+     - 8,615
+     - 0
+   * - three pairs at 2 (this RTL and the frozen one)
+     - 2, every slope up to 127, small pitches back to back, seed 7
+     - 15 min
+     - 1,579
+     - 19,896
+     - 0
+   * - three pairs at 2
+     - 2, every slope up to 127, all draws, seed 8
+     - 10 min
+     - 1,132
+     - 14,279
+     - 0
+
+The search at four references fails on the frozen RTL, so the fault was not limited to six. With ``--slope-scan`` the script raises \|``S``\| from a given value at small pitches with rows back to back. At six references with four pairs the first failure came at \|``S``\| = 60, in 2 of 32 cases, after 8 cases at each \|``S``\| from 1 to 44 and 32 at each from 45 to 59 had passed. It is a fetch FIFO underflow in beamlet 1's stream 11 (*k* = -3), with every slope at +-60 from a correction of 195 sixteenths, at pitch 52 (3.25 pixels), in the third of three rows back to back (``--slope 60 --small --back-to-back --first 60001 --cases 1``). The scan was not repeated with five pairs. Searches sample the ranges and do not replace the count in the specification.
 
 Coverage
 --------
@@ -165,7 +248,7 @@ The rest cannot be reached from the ports within the specification:
      - Words enter the list in the lead's order, and the job tag changes only when the lead finishes a row, so the entries of the current job are always the newest. The flag set here (``flushed_after_kept``) feeds only the RTL's assertion. An older entry behind a current one would need words of three jobs in a list of three entries, so a whole row of the middle job, hundreds of words, would have to pass the list while the oldest entry waits at its head. A flushed job keeps its tag, so a new job never shares its tag with an entry still in the list.
    * - ``cce_position_generator``, stage 3, ``if (position < 0)``
      - a negative position after the mirror
-     - At ``REF_PERIODS`` = 2 both references lie one pitch away. The local pitch *p* is at most 16,383 + 636 = 17,019 sixteenths (the largest ``P`` plus the largest correction, (64 x 511 + 127 x 63) >> 6). The forward reference is mirrored only where 16\ *x* + *p* exceeds 65,535, and there 16\ *x* - *p* is above 31,497. The backward reference mirrors to 16\ *x* + *p*, which is never negative. The arm is reached only with 4 or 6 references and \|*k*\| x *p* above 32,768 sixteenths, beyond the 2,048 pixels within which the output is specified.
+     - At ``REF_PERIODS`` = 2 both references lie one pitch away. The local pitch *p* is at most 16,383 + 636 = 17,019 sixteenths (the largest ``P`` plus the largest correction, (64 x 511 + 127 x 63) >> 6). The forward reference is mirrored only where 16\ *x* + *p* exceeds 65,535, and there 16\ *x* - *p* is above 31,497. The backward reference mirrors to 16\ *x* + *p*, which is never negative. With 4 or 6 references the arm is reached where \|*k*\| x *p* exceeds 32,768 sixteenths, which the correction allows within the specified range of \|*k*\| x ``P`` below 2,048 pixels (``P`` = 10,922 and a correction of +32 pixels at *k* = 3 give 2,144 pixels). Both mirrors then lie outside the row and the clamp sets the position to 0, as the formulas of *Positions* give.
    * - ``cce_reset_sync``, both variants, ``test_mode ?``
      - the test-mode bypass of the synchronizer
      - The bypass serves scan test alone. The interface fixes ``test_mode`` low in functional operation, and the bench keeps it there. The scan shift simulation holds it high on the netlist.
@@ -307,9 +390,10 @@ Not covered
 
 - The bench cannot see inside the design, so the slot assertion of R1 and the FIFO assertion are the RTL's own. The bench sees their effect in the data.
 - The wait bits of ``STATUS`` are only polled until they clear. A wait after a core reset can end before the next status report, so the bench never requires a wait bit to be seen set.
-- After a core reset the bench does not check the pending and enable bits before the first ``tuser``, because the specification does not say whether the set that arrives then is pending or current.
+- After a core reset the bench does not check the pending and enable bits before the first ``tuser``, so it does not see that the set which arrives then becomes the current set.
 - The commit sweep uses 6-ns steps, not 1 ns, to keep the run under 4 s.
-- The committed cases are for ``REF_PERIODS`` = 2 only.
+- Apart from ``fetch_ref6``, the committed cases are for ``REF_PERIODS`` = 2 only, and no run checks four references in CI.
+- The generator does not refuse a map steeper than the slope limit of six references.
 - ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` is not checked, because a netlist with its scan chains drives it.
 - The status transfer is not seen at the ports, so no run places the resets at each of its cycles on purpose. The 142 pairs of resets in ``both_resets``, ``reset_sweep`` and ``commit_sweep`` fall at all 33 ``clk`` cycles of a transfer on the RTL (counted with probes in a scratch build), but only the 14 with a beamlet enabled before the reset can show a report from before it.
 - The catches of the FIFO entry 0 mutant (the 4,087-pixel drops) and of the request register's job tag mutant (the 4,086-pixel drop at 43 pixels) depend on the exact fetch cycle. A change to the fetch timing can lose them while every run still passes.
