@@ -115,7 +115,7 @@ The worst case combines three things.
      - 10
      - 17
 
-One pair less would not do at 4 or 6 references: pair 3 would be ready from cycle 8 and popped at 5, or pair 4 ready from 10 and popped at 9. The pairs after pair *D* stay ahead, since each comes *N* cycles after the one before and the pops come at least 7 pixels apart on average.
+One pair less would not do at 4 or 6 references: pair 3 would be ready from cycle 8 and popped at 5, or pair 4 ready from 10 and popped at 9. The pairs after pair *D* stay ahead, since each comes *N* cycles after the one before and the pops come at least *N* pixels apart on average (last paragraph).
 
 At ``REF_PERIODS`` = 2 the count gives cycle 6 for pair 3, but that pair waits one cycle at most. The test stream's last pop of row *r* - 1 is at pixel 4,088, so it holds three pairs at pixel 0 and requests from cycle 2, and as stream 0 it is granted only while no stream after the last one served waits. Only the other lower stream can come first.
 
