@@ -1,5 +1,48 @@
-Forssa-CCE release 1.4
+Forssa-CCE release 1.5
 ======================
+
+Release 1.5 hands chip integration the four databases of release 1.4 again: revision A0 of the base at 138 MHz
+(7.25 ns) and of the ECO revision at 143 MHz (7.0 ns), and metal revision A1 of each. The RTL changed after freeze
+in two places that leave the shipped netlists as they were. The fetch FIFO is deeper at four and six references,
+where it could run dry at a row start, and the map SRAM's pin check stays on through resets. The specification and
+the interface are exact in eight places where a reader had to guess.
+
+The databases are those of release 1.4 (*Release 1.4* below for their sign-off lines). The release run that signs
+them off again from a clean clone of commit c5a857e is recorded in *Release 1.5* in the run records.
+
+What changed from 1.4, and why
+------------------------------
+
+- Fetch FIFO (*Forssa-CCE specification*, sections *Row buffer and fetch streams* and *FIFO depth*). At
+  ``REF_PERIODS`` = 6 a FIFO of three pairs ran dry at the start of a row that followed the row before at once, and
+  a search found the same at 4. The depth is now counted from the worst row start: 3 pairs at two references, 4 at
+  four and 5 at six. The count also gives the slope limit at six references exactly, \|``S``\| at most 44 (it was
+  given as about 32). The three-entry FIFO of the shipped slice keeps its logic as it was, and the synthesis of the
+  RTL at ``REF_PERIODS`` = 2 equals the frozen RTL's for the base and for A1, apart from source line attributes.
+- The bench runs ``fetch_ref6`` on a model elaborated with six references (``make bench-ref6``, in CI), and
+  ``make fetch-search`` runs random cases at two, four and six references outside CI.
+- The map wrapper's pin check runs through every reset after the first. Design review rows R6 and S3 name what
+  covers them, and the bank wrapper's check is stated as seeing the low clock phase only.
+- Specification and interface, in eight places where a reader had to guess. The set that the core waits for after
+  a reset becomes current on arrival. A ``tuser`` inside the input that the writer discards after a long row is
+  discarded with it. An enabling set that follows a disable can wait with frames of two rows or more. With \|k\| x
+  p above 2,048 pixels the clamp holds a reference at one end of the row. Command busy covers the transfers queued
+  by a write of ``COMMAND`` and the sets that the core waits for after a reset. A frame start just before the end
+  of a row's output leaves the order of a pending set free, and ``STATUS`` follows the core within 12 ``ring_clk``
+  cycles.
+
+What stays open
+---------------
+
+- The searches at four and six references sample the ranges, and ``fetch_ref6`` is outside sign-off, so coverage
+  and mutants do not see the deeper FIFOs. No CI step runs four references.
+- The chip's package inductance and decoupling decide whether the droop is within 5%, and neither is known.
+- Sign-off's power figure leaves out about 7.3 mW of SRAM access energy. No limit rests on it.
+- The kit's metal density rules were not run, and DRC and LVS take the SRAMs as black boxes.
+- The power measures ranked in *Power profile and droop* are not made.
+
+Release 1.4
+-----------
 
 Release 1.4 hands chip integration the four databases of release 1.3, unchanged: revision A0 of the base at
 138 MHz (7.25 ns) and of the ECO revision at 143 MHz (7.0 ns), and metal revision A1 of each. The frozen RTL
@@ -37,7 +80,7 @@ the same clone with the same command and passed in 782 s. ``make signoff`` now r
 applicable in such a clone (*Release 1.4* in the run records).
 
 What changed from 1.3, and why
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The mend stage ran its antenna rounds and its finish in its routing session, where the base's ECO stage once
   stopped with DRT-0053 in a second detailed route. It now runs in three sessions, as the ECO stage and the rounds
@@ -64,7 +107,7 @@ What changed from 1.3, and why
   the test command. The release detail stays here.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - The chip's package inductance and decoupling decide whether the droop is within 5%, and neither is known.
 - Sign-off's power figure leaves out about 7.3 mW of SRAM access energy. No limit rests on it, and the static drop

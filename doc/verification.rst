@@ -230,7 +230,7 @@ The sign-off coverage check runs the twelve runs on the RTL with line and branch
      - 443 of 447
      - 99.1%
 
-The same figures came from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants --out build/signoff/func_check`` on 26 December 2026, after the ``STATUS`` check after both resets was added, and again from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/func_cases`` on the same day, with the cases of the scenarios for the seed-2 and seed-3 survivors (*Mutant survivors*). All twelve runs passed in both.
+The same figures came from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants --out build/signoff/func_check`` on 26 December 2026, after the ``STATUS`` check after both resets was added, and again from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/func_cases`` on the same day, with the cases of the scenarios for the seed-2 and seed-3 survivors (*Mutant survivors*). All twelve runs passed in both. On the RTL with the FIFO depth as a parameter and the map check kept on through resets, CI's ``make function`` on commit 3e6abaf gave the same counts, the same four lines and branches left, 29 of 30 and 18 of 20 mutants and the same three survivors.
 
 The drops of 4,084 and 4,090 pixels in ``rows`` were added for the one flush branch that no run reached before (905 lines and 442 branches). There the running job is flushed in the cycle in which a word list that holds only words of the dropped row passes its head to the request register, and the list must be emptied there, because the kept count less one would wrap below zero.
 

@@ -446,3 +446,13 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - databases byte-identical to release 1.3's; PASS, 29, 30, 30, 30 and 30 passed (A1 base run again alone after the kernel killed it for memory)
      - *Release 1.4*
+   * - fetch FIFO at four and six references, bench and searches (no layout)
+     - c5a857e
+     - RTL simulation at 2, 4 and 6 references; synthesis at 2
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - fetch_ref6 passes (57 rows a beamlet), fails on the frozen RTL; searches 0 failed at 2, 4 and 6 references, 5 of 491 failed on the frozen RTL at 4; synthesis at 2 equal to the frozen RTL's apart from line attributes
+     - *Release 1.5*

@@ -6,7 +6,7 @@ Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in
 
 ## Targets and results
 
-Every figure is sign-off's (the `signoff` command, timing with extracted parasitics, 5% OCV and the specification's uncertainty) from release 1.4's release run of commit 31d202b in a clean clone, unless it names a make target (`runs/release_1_4.rst`). The databases equal release 1.3's byte for byte. The RTL is frozen at commit d3e79eb. Release notes are in `doc/release.rst`, the run records in `runs/`.
+Every figure is sign-off's (the `signoff` command, timing with extracted parasitics, 5% OCV and the specification's uncertainty) from release 1.4's release run of commit 31d202b in a clean clone, unless it names a make target (`runs/release_1_4.rst`). The databases equal release 1.3's byte for byte. The RTL frozen at commit d3e79eb was changed at commits 62b0865 and c5a857e in the fetch FIFO's depth at four and six references and in a simulation check, and its synthesis at `REF_PERIODS` = 2 equals the frozen RTL's apart from source line attributes; release 1.5's run of commit c5a857e is in progress (`runs/release_1_5.rst`). Release notes are in `doc/release.rst`, the run records in `runs/`.
 
 | target | specification | base A0, 138 MHz | ECO A0, 143 MHz | base A1 | ECO A1 |
 |---|---|---|---|---|---|
