@@ -1,14 +1,40 @@
 Forssa-CCE release 1.5
 ======================
 
-Release 1.5 hands chip integration the four databases of release 1.4 again: revision A0 of the base at 138 MHz
+Release 1.5 hands chip integration the four databases of release 1.4 again, signed off anew: revision A0 of the base at 138 MHz
 (7.25 ns) and of the ECO revision at 143 MHz (7.0 ns), and metal revision A1 of each. The RTL changed after freeze
 in two places that leave the shipped netlists as they were. The fetch FIFO is deeper at four and six references,
 where it could run dry at a row start, and the map SRAM's pin check stays on through resets. The specification and
 the interface are exact in eight places where a reader had to guess.
 
-The databases are those of release 1.4 (*Release 1.4* below for their sign-off lines). The release run that signs
-them off again from a clean clone of commit c5a857e is recorded in *Release 1.5* in the run records.
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - database
+     - ``clk``
+     - sign-off line of the release run
+   * - base A0
+     - ``build/flow/final.odb``
+     - 7.25 ns
+     - ``SIGNOFF PASS forssa_cce: 29 passed``
+   * - ECO A0 (round 2)
+     - ``build/eco/round_2/final.odb``
+     - 7.0 ns
+     - ``SIGNOFF PASS forssa_cce_eco-round_2: 30 passed`` (round 1: 30 passed)
+   * - base A1
+     - ``build/fix/base/final.odb``
+     - 7.25 ns
+     - ``SIGNOFF PASS forssa_cce_fix-base: 30 passed``
+   * - ECO A1
+     - ``build/fix/eco/final.odb``
+     - 7.0 ns
+     - ``SIGNOFF PASS forssa_cce_fix-eco: 30 passed``
+
+The sign-off lines come from ``make signoff RELEASE=1`` in a clean clone of commit c5a857e on 8 threads. Every
+database, DEF file and physical netlist it built is byte-identical to those of the frozen flow (commit 1e39ebb,
+built on the same machine), and every figure equals release 1.4's (*Release 1.5* in the run records). Lock is not
+applicable in such a clone.
 
 What changed from 1.4, and why
 ------------------------------

@@ -456,3 +456,13 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - not run
      - fetch_ref6 passes (57 rows a beamlet), fails on the frozen RTL; searches 0 failed at 2, 4 and 6 references, 5 of 491 failed on the frozen RTL at 4; synthesis at 2 equal to the frozen RTL's apart from line attributes
      - *Release 1.5*
+   * - release 1.5 run, all four databases with the release bars
+     - c5a857e
+     - sign-off
+     - +0.110 (func, slow); +0.114 (7.0 ns)
+     - 0
+     - +0.019 and +0.064 at fast
+     - 0
+     - 0 (kit deck)
+     - databases byte-identical to the frozen flow's; PASS, 29, 30, 30, 30 and 30 passed
+     - *Release 1.5*

@@ -6,7 +6,7 @@ Forssa-CCE is one cell-to-cell compare slice of a multi-beam inspection chip, in
 
 ## Targets and results
 
-Every figure is sign-off's (the `signoff` command, timing with extracted parasitics, 5% OCV and the specification's uncertainty) from release 1.4's release run of commit 31d202b in a clean clone, unless it names a make target (`runs/release_1_4.rst`). The databases equal release 1.3's byte for byte. The RTL frozen at commit d3e79eb was changed at commits 62b0865 and c5a857e in the fetch FIFO's depth at four and six references and in a simulation check, and its synthesis at `REF_PERIODS` = 2 equals the frozen RTL's apart from source line attributes; release 1.5's run of commit c5a857e is in progress (`runs/release_1_5.rst`). Release notes are in `doc/release.rst`, the run records in `runs/`.
+Every figure is sign-off's (the `signoff` command, timing with extracted parasitics, 5% OCV and the specification's uncertainty) from release 1.5's release run of commit c5a857e in a clean clone, unless it names a make target (`runs/release_1_5.rst`). The RTL frozen at commit d3e79eb was changed at commits 62b0865 and c5a857e in the fetch FIFO's depth at four and six references and in a simulation check. Its synthesis at `REF_PERIODS` = 2 equals the frozen RTL's apart from source line attributes, and every database equals the frozen flow's byte for byte, as in releases 1.3 and 1.4. Release notes are in `doc/release.rst`, the run records in `runs/`.
 
 | target | specification | base A0, 138 MHz | ECO A0, 143 MHz | base A1 | ECO A1 |
 |---|---|---|---|---|---|
@@ -14,7 +14,7 @@ Every figure is sign-off's (the `signoff` command, timing with extracted parasit
 | setup, functional | 7.25 ns; 7.0 ns after the ECO | +0.110 ns at slow, TNS 0 | +0.114 ns at slow, TNS 0 | +0.110 ns | +0.114 ns |
 | hold | no violation | +0.019 ns at fast | +0.064 ns at fast | +0.019 ns | +0.064 ns |
 | scan shift, 25 MHz | no violation | setup +18.36 ns at slow | +18.36 ns | +18.34 ns | +18.34 ns |
-| function | bench, coverage 90%, mutants 26/30 and 14/20 | bench 12 of 12 runs, on the netlists 24 of 24; lines 99.6%, branches 99.1%; mutants 29/30, 18/20 | same RTL; netlists 24 of 24 | equivalent to the patched RTL; patched bench 12 of 12, netlists 24 of 24 | same |
+| function | bench, coverage 90%, mutants 26/30 and 14/20 | bench 12 of 12 runs, on the netlists 24 of 24; lines 99.6%, branches 99.1%; mutants 29/30, 18/20; at six references `make bench-ref6` 57 rows a beamlet | same RTL; netlists 24 of 24 | equivalent to the patched RTL; patched bench 12 of 12, netlists 24 of 24 | same |
 | throughput, row latency | 1000 pixels per 1000 cycles; at most 17 cycles | 1000; 16 | same RTL | same | same |
 | size, utilization | about 31,000 cells, 14 SRAMs; 53% over the L | 51,053 logic cells, 8,203 flops, 14 SRAMs; 52.91% | 100 cells added; 52.95% | 29 spares used, no cell added | same |
 | changes on the routed base | ECO at most 4% of cells; A1 metal only | not applicable | 130 instances touched | Metal1 to Metal3 and Via1, Via2 only | same |
@@ -29,8 +29,8 @@ Every figure is sign-off's (the `signoff` command, timing with extracted parasit
 
 ## Status
 
-- Closed: all four databases signed off with the release bars from a clean checkout, every database byte-identical to release 1.3's. One of the five sign-off runs (A1 base) was killed for memory in the release run and passed when run again alone in the same clone. The mend stage now runs its antenna rounds and its finish in sessions of their own, as the ECO stage and the rounds do. The bench catches the survivors of two more mutant draws that an input can show. `signoff/pending` is empty.
-- Open: the droop depends on the chip's package inductance, which is not known (*Forssa-CCE specification*, section *Decoupling capacitance*). Sign-off's power figure weights the SRAMs' enables as independent and reads about a tenth of their access energy. The kit's density rules were not run, and DRC and LVS take the SRAMs as black boxes. Mutant survivors that no input within the specification shows are listed with their reasons in the verification plan.
+- Closed: all four databases signed off again with the release bars from a clean checkout of the changed RTL, every database byte-identical to the frozen flow's. The fetch FIFO holds 3 pairs at two references, 4 at four and 5 at six, from the worst row start that *Forssa-CCE specification*, section *FIFO depth*, counts, which also gives the slope limit of 44 at six references. The map SRAM's pin check stays on through resets. `signoff/pending` is empty.
+- Open: the FIFO count rests on a sampled search for the densest pops, and the bench at six references and the searches stay outside sign-off, so coverage and mutants do not see the deeper FIFOs. The droop depends on the chip's package inductance, which is not known (section *Decoupling capacitance*). Sign-off's power figure weights the SRAMs' enables as independent and reads about a tenth of their access energy. The kit's density rules were not run, and DRC and LVS take the SRAMs as black boxes. Mutant survivors that no input within the specification shows are listed with their reasons in the verification plan.
 
 ## Tools
 
@@ -38,4 +38,4 @@ OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Veri
 
 ## Test command
 
-`bash .ci/run` runs the model, case, function and A1 checks, the flow through placement with the early sign-off, the own checks on their passing and failing cases, the SPEF stamps, the SRAM access count and the droop model's self-test, and ends with `N passed, M failed`. `make signoff RELEASE=1` builds all four databases and signs them off (about 3 hours on 8 threads), and `make power-classes` and `make droop` then give the power by class and the droop. `make help` lists the other targets.
+`bash .ci/run` runs the model, case, function, six-reference bench and A1 checks, the flow through placement with the early sign-off, the own checks on their passing and failing cases, the SPEF stamps, the SRAM access count and the droop model's self-test, and ends with `N passed, M failed`. `make signoff RELEASE=1` builds all four databases and signs them off (about 3 hours on 8 threads), and `make power-classes` and `make droop` then give the power by class and the droop. `make help` lists the other targets.
