@@ -95,7 +95,8 @@ Release run
 ``make signoff RELEASE=1`` ran in a clean clone of commit c5a857e with an empty build folder, on 8 threads, from
 17:39 UTC on 26 December 2026, beside the build of the frozen flow and the searches for its first hour. It built
 the base, both rounds and both A1 variants, ran the own checks, the views and the integration figures, and started
-the five sign-off runs and the four stricter antenna readings, four at a time. All of them passed.
+the five sign-off runs and the four stricter antenna readings, four at a time. All of them passed, and the make
+exited 0 after 16,600 s, longer than release 1.4's run because the machine was shared.
 
 .. code-block:: text
 
@@ -105,7 +106,8 @@ the five sign-off runs and the four stricter antenna readings, four at a time. A
    build/signoff/forssa_cce_eco_round_2.log: SIGNOFF PASS forssa_cce_eco-round_2: 30 passed; not applicable: lock, rebuilt, levels, faults
    build/signoff/forssa_cce_fix_base.log: SIGNOFF PASS forssa_cce_fix-base: 30 passed; not applicable: lock, rebuilt, levels, faults
    build/signoff/forssa_cce_fix_eco.log: SIGNOFF PASS forssa_cce_fix-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
-   build/signoff/antenna_*.log: ANTENNA STRICT PASS, 0 gate shapes reported (base, ECO, A1 base; A1 ECO still running when this was written)
+   build/signoff/antenna_*.log: ANTENNA STRICT PASS, 0 gate shapes reported (base, ECO, A1 base and A1 ECO)
+   exit 0 after 16600 s
 
 .. list-table::
    :header-rows: 1
