@@ -185,6 +185,7 @@ help:
 	@echo "make cases          regenerate tests/cases from the model"
 	@echo "make bench          all bench runs in Verilator, outside sign-off"
 	@echo "make bench-ref6     the fetch run on a model elaborated with REF_PERIODS = 6 (CI)"
+	@echo "make bench-drop-fault  the bench on the RTL without the drop pulse's reset, where core_reset must fail (CI)"
 	@echo "make fetch-search   random rows at REF_PERIODS 4 and 6 (SEARCH_MINUTES, SEARCH_JOBS), outside CI"
 	@echo "make function       signoff: lock, design, bench, coverage, mutants"
 	@echo "make synth          ORFS synthesis and the cell counts (REF_PERIODS=$(REF_PERIODS))"

@@ -34,7 +34,7 @@ First review
      - A row of the wrong length. A 100-pixel row after a full one puts two rows on one output at once, and the next row overwrites a slot still being read. A lost ``tlast`` runs the writer past word 511. A reset released mid-row starts with a partial row.
      - high
      - Only rows of exactly 4,096 pixels ending in ``tlast`` are accepted, others are dropped without advancing the slot pointer and counted. The writer stops at pixel 4,096 until ``tlast``. The next accepted row is a first row. After reset input is discarded until ``tuser``.
-     - Bench run ``rows``: rows of 4,096, 100 and 4,096 pixels, 8,192 pixels without ``tlast``, ``tuser`` mid-row, ``rst_n`` released mid-row, each against the model. Bench check that the output never carries two rows at once.
+     - Bench run ``rows``: rows of 4,096, 100 and 4,096 pixels, 8,192 pixels without ``tlast``, ``tuser`` mid-row, ``rst_n`` released mid-row, each against the model. Bench check that the output never carries two rows at once. Run ``core_reset``: ``rst_n`` swept across dropped rows, with both drop counts read zero after each reset, and the four-state reset simulation's count reads.
    * - R5
      - A reset of one domain alone across the handshake. A ring reset shortly after a map request rises can let the core capture cleared address and data, writing zeros into entry 0. A core reset clears the shadow sets and nothing sends them again.
      - high

@@ -46,6 +46,8 @@ The model orders events, not cycles. The threads meet at barriers, and the contr
 
 The generator refuses a scenario in which an outcome would depend on timing that these checks do not fix, such as a set arriving within a few cycles of a ``tuser`` or of the end of a compare. The lower bounds it uses for ring steps hold for clock periods up to 7.25 ns.
 
+A core reset may come within those few cycles of a ``tlast``, a ``tuser`` or a row's last pixel only where the scenario asks for it (``across`` in ``Scenario.reset``) and the reset's time follows exactly from a pixel anchor. The generator then takes every transfer from eight cycles before the anchor to eight cycles after the reset's first edge, splits them at each place into those taken before the reset and those after it, and refuses the scenario unless every split leaves each beamlet in the same state, counts and accepted rows included. ``model/test_forssa_model.py`` has both sides of that check: a reset across the ``tlast`` of a 40-pixel row is taken, and one across the ``tlast`` of a full row, which is accepted or not depending on the split, is refused.
+
 Outcomes left open
 ------------------
 
@@ -59,7 +61,7 @@ Each run that sweeps resets prints how many cut transfers landed. Every map writ
 Runs
 ----
 
-Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one thread, from the binary of ``make bench`` on 26 December 2026, 15.5 s for all twelve on a machine that was running layout jobs at the same time.
+Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one thread, from the binary of ``make bench`` on 26 December 2026, 15.5 s for all twelve on a machine that was running layout jobs at the same time. ``core_reset`` was timed again on 27 December 2026, on an idle machine, after its drop sweep was added.
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +96,9 @@ Each run is one ``+test=`` plusarg. Times are for the RTL with Verilator on one 
      - clamps, mirrors
      - 0.6 s
    * - ``core_reset``
-     - ``rst_n`` alone in mid-frame with pixels in every cycle through it, a pitch written without a commit before a core reset, and ``rst_n`` at its minimum length at random phases. Each is followed by a frame at the committed sets and the counts are read back cleared.
-     - R5, S4
-     - 1.0 s
+     - ``rst_n`` alone in mid-frame with pixels in every cycle through it, a pitch written without a commit before a core reset, and ``rst_n`` at its minimum length at random phases. Each is followed by a frame at the committed sets and the counts are read back cleared. Then ``rst_n`` for 12 cycles swept across dropped rows (*Drop counts through a core reset*): 27 resets whose first edge comes 2 cycles before to 6 cycles after the transfer that drops a row on each beamlet, each followed by both drop counts, which must read zero.
+     - R4, R5, S4
+     - 1.3 s (27 December 2026)
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-frame, a read in the first ring cycle after it ends, the registers read zero while the core images on, and ``ring_rst_n`` at its minimum length at random phases.
      - R5
@@ -230,7 +232,7 @@ The sign-off coverage check runs the twelve runs on the RTL with line and branch
      - 443 of 447
      - 99.1%
 
-The same figures came from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants --out build/signoff/func_check`` on 26 December 2026, after the ``STATUS`` check after both resets was added, and again from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/func_cases`` on the same day, with the cases of the scenarios for the seed-2 and seed-3 survivors (*Mutant survivors*). All twelve runs passed in both. On the RTL with the FIFO depth as a parameter and the map check kept on through resets, CI's ``make function`` on commit 3e6abaf gave the same counts, the same four lines and branches left, 29 of 30 and 18 of 20 mutants and the same three survivors.
+The same figures came from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants --out build/signoff/func_check`` on 26 December 2026, after the ``STATUS`` check after both resets was added, and again from ``signoff run signoff/forssa_cce.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/func_cases`` on the same day, with the cases of the scenarios for the seed-2 and seed-3 survivors (*Mutant survivors*). All twelve runs passed in both. On the RTL with the FIFO depth as a parameter and the map check kept on through resets, CI's ``make function`` on commit 3e6abaf gave the same counts, the same four lines and branches left, 29 of 30 and 18 of 20 mutants and the same three survivors. With ``core_reset``'s drop sweep (*Drop counts through a core reset*), ``make function`` on 27 December 2026 (``build/signoff/function``) passed all twelve runs in 13.8 s and gave the same counts, lines and branches left, mutant figures and survivors.
 
 The drops of 4,084 and 4,090 pixels in ``rows`` were added for the one flush branch that no run reached before (905 lines and 442 branches). There the running job is flushed in the cycle in which a word list that holds only words of the dropped row passes its head to the request register, and the list must be emptied there, because the kept count less one would wrap below zero.
 
@@ -379,6 +381,18 @@ The survivors of the draws with seeds 2 and 3, starting with the four that are n
 - The slot arbiter's round-robin mask keeps its value through a core reset. That value is one the round robin produces itself, so the first grants after the reset follow an order that the arbiter also gives in operation, and the order is free (*Forssa-CCE interface*, *Sharing and order*). At power-up the mask is unknown, which only decides which requester goes first. All twelve runs pass with this mutant from two more random start states (``+verilator+seed`` 2 and 3).
 
 The probes named above were added to scratch copies of the RTL, which were not kept.
+
+Drop counts through a core reset
+--------------------------------
+
+The row writer's drop pulse (``row_dropped``) is set in the second edge after the transfer that drops a row and counted by the core's drop count in the edge after that. Both are reset by the core reset. Without the pulse's reset (``tests/cases/row_dropped_lost_reset.patch``, one line of ``cce_row_writer``), a pulse that is high when the reset's first edge comes stays high through the reset and is counted in the first edge after it, so a drop count reads 1 where a correct slice reads 0. All twelve runs passed with that fault: no core reset came in the cycle after a drop, and the bench starts every register at zero, so the pulse's power-up value was never 1.
+
+Two checks now see it:
+
+- ``core_reset`` ends with 27 steps. In each, beamlet 0 takes a 40-pixel row whose ``tlast`` drops it, and beamlet 1 drops a row in the same cycle in one of three ways: ``tuser`` in mid-row (a partial row), a one-pixel row with both markers right after a partial row (two drops at once, so the pulse is high for two cycles), or the last pixel of a row without ``tlast`` (a long row). ``rst_n`` then falls for 12 cycles, at 0.7, 3.6 or 6.5 ns after a ``clk`` edge, so that the reset's first edge comes -2 to 6 cycles after the dropping transfer's edge. Each step reads both drop counts after the reset. Whichever side of the reset the drop lands on, the count reads zero after it (the generator's check above), so the reset's exact cycle needs no margin. With the fault, in the fault's own build (``make bench-drop-fault``, 27 December 2026), ``core_reset`` fails in the four steps whose pulse is high at the reset's first edge: at an offset of 2 on both beamlets for each kind ("register 04 reads 01, expected 00", "register 05 reads 01, expected 00"), and at 3 on beamlet 1 for the double drop. The other eleven runs pass with it.
+- The four-state reset simulation (``make check-four-state``) reads the four count registers (``0x04`` to ``0x07``) after the reset and after its frame, and fails on an unknown or non-zero count. With the fault, the pulse's unknown power-up value reaches both drop counts in the first edge after the reset and they read unknown (``make check-four-state-bad-drop``, "count register 04 unknown after reset"). In silicon the pulse can power up at 1, and the first reset then leaves a drop count of 1.
+
+CI runs ``make bench-drop-fault`` as a step of its own, and ``make checks`` runs the four-state check and both of its failing cases. None of the three sign-off mutant draws above (the default draw and seeds 2 and 3) lists this lost reset among its survivors, so none of them drew it.
 
 Running
 -------

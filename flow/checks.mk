@@ -7,7 +7,7 @@ CHECK_SRAM_MODELS = $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/, \
 CHECK_CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 CHECK_CELL_LIB = $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: check-four-state check-four-state-bad check-scan check-scan-bad checks
+.PHONY: check-four-state check-four-state-bad check-four-state-bad-drop check-scan check-scan-bad checks
 
 # FOUR-STATE RESET SIMULATION
 # Icarus does not take a variable index into a multi-dimensional packed array, which the RTL
@@ -43,6 +43,19 @@ check-four-state-bad:
 	  || { echo "four-state check failed for another reason"; exit 1; }; \
 	echo "four-state check failed on the RTL without a reset, as it must"
 
+# The patch takes the reset off the row writer's drop pulse, whose unknown power-up value then
+# reaches the drop counts at the first edge after the reset.
+check-four-state-bad-drop:
+	@rm -rf $(CHECKS_BUILD)/four_state_bad_drop
+	@mkdir -p $(CHECKS_BUILD)/four_state_bad_drop
+	@cp --parents $(RTL_FILES) $(CHECKS_BUILD)/four_state_bad_drop/
+	@patch -s -p1 -d $(CHECKS_BUILD)/four_state_bad_drop < tests/cases/row_dropped_lost_reset.patch
+	@if $(call four_state,$(CHECKS_BUILD)/four_state_bad_drop,$(addprefix $(CHECKS_BUILD)/four_state_bad_drop/,$(RTL_FILES))); then \
+	  echo "four-state check passed the RTL without the drop pulse's reset"; exit 1; fi; \
+	grep -q "count register 04 unknown after reset" $(CHECKS_BUILD)/four_state_bad_drop/four_state.log \
+	  || { echo "four-state check failed for another reason"; exit 1; }; \
+	echo "four-state check failed on the RTL without the drop pulse's reset, as it must"
+
 # SCAN SHIFT THROUGH EVERY CHAIN
 # The placed netlist runs in Verilator on cell models that Yosys writes from Liberty. Liberty
 # gives the clock gate no function, so the testbench's behavioural sg13g2_slgcp_1 stands in.
@@ -75,7 +88,7 @@ check-scan-bad: $(FLOW_BUILD)/place.odb
 	echo "scan shift check failed on swapped chains, as it must"
 
 # The layout checks need the final database, which CI does not build.
-checks: check-four-state check-four-state-bad check-scan check-scan-bad
+checks: check-four-state check-four-state-bad check-four-state-bad-drop check-scan check-scan-bad
 layout-checks: check-utilization check-utilization-bad check-clocks check-clocks-bad check-notch
 
 .PHONY: layout-checks check-utilization check-utilization-bad check-clocks check-clocks-bad

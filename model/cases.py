@@ -331,15 +331,19 @@ class Scenario:
         if self.registers.get(address, 0) != value:
             self.write(address, value)
 
-    def reset(self, kind, phase_ps=0, cycles=0, follow=0):
-        """Pulse rst_n, ring_rst_n or both, for their minimum length when cycles is 0."""
+    def reset(self, kind, phase_ps=0, cycles=0, follow=0, across=False):
+        """Pulse rst_n, ring_rst_n or both, for their minimum length when cycles is 0.
+        across: the core reset may come within MARGIN cycles of a row end or marker; the model
+        then requires the same state whichever of those transfers the reset comes before."""
         edge = self.control_lo + 3 + phase_ps // 7250
         self.emit(2, f"RST {kind} {phase_ps} {cycles} {follow}")
+        if across and not (kind & CORE and self.control_exact):
+            raise ValueError("a core reset across transfers needs an exact time")
         if kind & CORE:
             if not self.control_exact:
                 self._event("core_reset_quiet", edge=edge)
             else:
-                self._event("core_reset", edge=edge)
+                self._event("core_reset", edge=edge, across=across)
         if kind & RING:
             self._ring_reset()
         if kind & CORE:
@@ -414,9 +418,37 @@ class Scenario:
                     index[beamlet] += 1
 
         for event in self.control:
+            if event.get("across"):
+                pixels_until(event["lo"] - MARGIN - 1)
+                windows = []
+                for beamlet in range(2):
+                    stream = transfers[beamlet][index[beamlet]:]
+                    windows.append([t for t in stream if t[0] <= event["edge"] + MARGIN])
+                self._reset_across(event, windows)
             pixels_until(event["lo"] - 1)
             self._apply(event, event["lo"], event["hi"])
         pixels_until(float("inf"))
+
+    def _reset_across(self, event, windows):
+        """Every split of the transfers near a core reset into those before and those after it
+        must leave each beamlet in the same state."""
+        origin = self.origin
+        for beamlet in range(2):
+            window = windows[beamlet]
+            for state in self.beamlets[beamlet].each():
+                outcomes = set()
+                for split in range(len(window) + 1):
+                    trial = clone(state)
+                    for time, _, pixel, tuser, tlast in window[:split]:
+                        trial.transfer(origin + time, pixel, tuser, tlast)
+                    trial.core_reset(origin + event["edge"], self.core_resets + 1)
+                    for time, _, pixel, tuser, tlast in window[split:]:
+                        trial.transfer(origin + time, pixel, tuser, tlast)
+                    outcomes.add((signature(trial), trial.tlast_count,
+                                  tuple((r.tlast_index, r.reset_cut) for r in trial.rows)))
+                if len(outcomes) != 1:
+                    raise Ambiguous(f"{self.name}: a core reset across transfers of beamlet "
+                                    f"{beamlet} leaves {len(outcomes)} different states")
 
     def _apply(self, event, lo, hi):
         kind = event["kind"]
@@ -424,9 +456,10 @@ class Scenario:
         top = hi if hi is not None else lo
         if kind in ("core_reset", "core_reset_quiet"):
             edge = event["edge"]
-            for beamlet in range(2):
-                self._check_window(beamlet, lo, edge if kind == "core_reset" else hi,
-                                   "a core reset")
+            if not event.get("across"):
+                for beamlet in range(2):
+                    self._check_window(beamlet, lo, edge if kind == "core_reset" else hi,
+                                       "a core reset")
             for beamlet in range(2):
                 for state in self.beamlets[beamlet].each():
                     if kind == "core_reset_quiet" and state.mode in ("row", "discard"):

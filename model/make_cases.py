@@ -579,7 +579,45 @@ def run_reset_core(sc, rng):
         frame(sc, 0, 2, images=[0, 2], seed=540 + trial)
         frame(sc, 1, 2, images=[1, 3], seed=550 + trial)
         sc.barrier()
+
+    sc.label("rst_n swept across dropped rows: the drop counts read zero after every reset")
+    for kind, phase_ps in DROP_KINDS:
+        for offset in DROP_RESET_OFFSETS:
+            drop_reset_step(sc, kind, offset, phase_ps)
     finish(sc)
+
+
+# The core reset's first edge comes OFFSET cycles after the edge that takes the transfer which
+# drops a row: on beamlet 0 a 40-pixel row's tlast, on beamlet 1 in the same cycle a tuser in
+# mid-row (partial), a one-pixel row with both markers right after a partial row (double: two
+# drops at once), or the last pixel of a row without tlast (long). A drop is counted in the
+# second edge after its transfer, so the offsets take the reset from before the drop to after
+# its count; every count reads zero after the reset whichever side it lands on.
+DROP_KINDS = (("partial", 700), ("double", 3600), ("long", 6500))
+DROP_RESET_OFFSETS = range(-2, 7)
+
+
+def drop_reset_step(sc, kind, offset, phase_ps):
+    lead = 200 + (ROW_PIXELS - 40 if kind == "long" else 0)
+    seed = 560 + 16 * DROP_RESET_OFFSETS.index(offset)
+    sc.label(f"{kind} drop on beamlet 1, length drop on beamlet 0, first reset edge {offset} "
+             f"cycles after the dropping transfer")
+    sc.idle(0, lead)
+    drop0 = sc.row(0, length=40, image=0, seed=seed)
+    sc.idle(1, 200)
+    if kind == "long":
+        drop1 = sc.row(1, image=1, seed=seed + 1, tlast=False)
+    else:
+        sc.row(1, length=39, image=1, seed=seed + 1, tlast=False)
+        drop1 = sc.pixel_count[1] + 1
+        sc.row(1, length=24 if kind == "partial" else 1, image=1, seed=seed + 2,
+               tlast=kind == "double")
+    assert sc._transfer_time(0, drop0) == sc._transfer_time(1, drop1)
+    sc.wait_pixels(0, drop0 - 6)
+    sc.reset(CORE, phase_ps=(offset + 3) * 7250 + phase_ps, cycles=12, across=True)
+    sc.wait_status(0x06, 0)
+    sc.read_counts((DROPS, DROPS + 1))
+    sc.barrier()
 
 
 def run_reset_ring(sc, rng):

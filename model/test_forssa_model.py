@@ -1,8 +1,9 @@
 import numpy as np
 
-from forssa_model import (DISABLED, ROW_PIXELS, Beamlet, Settings, compare, compute_row,
-                          is_smooth, pack_entry, positions, resample, segment_hashes,
-                          unpack_entry)
+from cases import CORE, IMAGES, Scenario
+from forssa_model import (DISABLED, ROW_PIXELS, Ambiguous, Beamlet, Settings, compare,
+                          compute_row, is_smooth, pack_entry, positions, resample,
+                          segment_hashes, unpack_entry)
 
 FLAT = [0] * 64
 
@@ -189,6 +190,36 @@ def test_disable_applies_at_row_end_and_refuses_map_writes():
     time = send(state, time, ROW_PIXELS, tuser=False)
     assert len(state.rows) == 1 and not state.enabled and state.refused == 1
     assert state.map_write(time + 5000, 3, 123) and state.map[3] == (123,)
+
+
+# CASE GENERATOR: A CORE RESET ACROSS TRANSFERS
+
+def scenario_with_rows(length):
+    """A reset whose first edge comes one cycle after the last transfer of a row of this length
+    on enabled beamlet 0, placed by the case generator's exact reset across transfers."""
+    images = np.zeros((IMAGES, ROW_PIXELS), dtype=np.int64)
+    sc = Scenario("test", "test", 4, images, 1, 0)
+    sc.beamlets[0].branches = [beamlet_with(ENABLED)]
+    sc.idle(0, 200)
+    last = sc.row(0, length=length)
+    sc.wait_pixels(0, last - 6)
+    sc.reset(CORE, phase_ps=4 * 7250, cycles=12, across=True)
+    sc.barrier()
+    return sc
+
+
+def test_reset_across_a_dropped_row():
+    sc = scenario_with_rows(40)
+    assert sc.beamlets[0].each()[0].drops == 0 and sc.core_resets == 1
+
+
+def test_reset_across_an_accepted_row_is_refused():
+    try:
+        scenario_with_rows(ROW_PIXELS)
+    except Ambiguous as error:
+        assert "leaves 2 different states" in str(error)
+    else:
+        raise AssertionError("a reset across the tlast of a full row was not refused")
 
 
 if __name__ == "__main__":

@@ -213,6 +213,18 @@ module four_state_tb;
     stop_run();
   endtask
 
+  // Drop and refusal counts of both beamlets, which every core reset clears.
+  task automatic check_counts(input string when);
+    logic [7:0] count;
+    for (int address = 4; address < 8; address++) begin
+      ring_read(8'(address), count);
+      if ((^count) === 1'bx)
+        fail($sformatf("count register %02x unknown %s: %b", 8'(address), when, count));
+      else if (count != 8'd0)
+        fail($sformatf("count register %02x reads %0d %s, expected 0", 8'(address), count, when));
+    end
+  endtask
+
   // PIXELS
   function automatic logic [7:0] pixel(input int beamlet, input int x);
     return 8'((x * 37 + beamlet * 91) ^ (x >> 5));
@@ -280,6 +292,7 @@ module four_state_tb;
       end
     end
     $display("%0.3f ns: both maps written", $realtime);
+    check_counts("after reset");
 
     // Settings: pitch 100 pixels, equal weights
     for (int beamlet = 0; beamlet < 2; beamlet++) begin
@@ -306,6 +319,7 @@ module four_state_tb;
              $realtime, transfers[0], unknown_transfers[0], transfers[1], unknown_transfers[1]);
     if (transfers[0] != ROW_PIXELS || transfers[1] != ROW_PIXELS)
       fail("a beamlet did not give exactly one row");
+    check_counts("after the frame");
     stop_run();
   end
 

@@ -66,6 +66,43 @@ bench-ref6: $(BENCH_REF6_DIR)/obj/Vforssa_cce_tb
 	done; \
 	exit $$failed
 
+# LOST RESET OF THE DROP PULSE
+# The patch takes the reset off the row writer's drop pulse. The core_reset run must then fail in
+# its sweep of rst_n across dropped rows, with a drop count of 1 read on both beamlets after a
+# reset whose first edge comes two cycles after the dropping transfer, and on no other run.
+BENCH_DROP_FAULT_DIR = build/bench_drop_fault
+BENCH_DROP_FAULT_PATCH = tests/cases/row_dropped_lost_reset.patch
+
+$(BENCH_DROP_FAULT_DIR)/obj/Vforssa_cce_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_DROP_FAULT_PATCH)
+	rm -rf $(BENCH_DROP_FAULT_DIR) && mkdir -p $(BENCH_DROP_FAULT_DIR)
+	cp --parents $(BENCH_RTL) $(BENCH_DROP_FAULT_DIR)/
+	patch -s -p1 -d $(BENCH_DROP_FAULT_DIR) < $(BENCH_DROP_FAULT_PATCH)
+	$(BENCH_VERILATE) --Mdir $(BENCH_DROP_FAULT_DIR)/obj $(addprefix $(BENCH_DROP_FAULT_DIR)/,$(BENCH_RTL)) \
+	    $(BENCH_TB) $(BENCH_SRAM) > $(BENCH_DROP_FAULT_DIR)/verilator.log 2>&1 \
+	    || { tail -n 30 $(BENCH_DROP_FAULT_DIR)/verilator.log; exit 1; }
+
+.PHONY: bench-drop-fault
+bench-drop-fault: $(BENCH_DROP_FAULT_DIR)/obj/Vforssa_cce_tb
+	@failing=""; \
+	for run in $(BENCH_RUNS); do \
+	    $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DROP_FAULT_DIR)/$$run.log 2>&1; \
+	    if grep -q "^BENCH PASS$$" $(BENCH_DROP_FAULT_DIR)/$$run.log \
+	        && ! grep -q "BENCH FAIL\|%Error" $(BENCH_DROP_FAULT_DIR)/$$run.log; then \
+	        echo "$$run: pass with the fault"; \
+	    else \
+	        echo "$$run: fails with the fault"; failing="$$failing $$run"; \
+	    fi; \
+	done; \
+	status=0; \
+	if [ "$$(echo $$failing)" != "core_reset" ]; then \
+	    echo "the fault should fail core_reset and no other run, but fails:$$failing"; status=1; \
+	fi; \
+	for register in 04 05; do \
+	    grep -m 1 "register $$register reads 01, expected 00" $(BENCH_DROP_FAULT_DIR)/core_reset.log \
+	        || { echo "core_reset does not read a drop count of 1 at register $$register"; status=1; }; \
+	done; \
+	exit $$status
+
 # FETCH SEARCH
 # Random pairs and triples of rows at four and six references, outside CI. Each REF_PERIODS
 # runs SEARCH_JOBS cases at a time for SEARCH_MINUTES, and the failing cases are kept in

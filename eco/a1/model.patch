@@ -157,7 +157,7 @@
  def run_reset_core(sc, rng):
      refs = sc.ref_periods
      start(sc, "rst_n alone in mid-traffic", rng=rng)
-@@ -585,6 +675,7 @@
+@@ -623,6 +713,7 @@
  def run_reset_ring(sc, rng):
      refs = sc.ref_periods
      start(sc, "ring_rst_n alone in mid-traffic", rng=rng)
@@ -165,7 +165,7 @@
      sets = [make_set(refs, pitch=1600), make_set(refs, pitch=1100, mult=30)]
      enable(sc, sets)
      sc.barrier()
-@@ -596,6 +687,8 @@
+@@ -634,6 +725,8 @@
      sc.label("registers read zero and the core keeps its sets")
      for address in list(range(0x08, 0x0D)) + [0x10, 0x11, 0x12, 0x13, 0x18, 0x20, 0x21, 0x28]:
          sc.read(address, 0)
@@ -174,7 +174,7 @@
      sc.deadline(0, ends0[3] - 100)
      sc.barrier()
      sc.wait_cycles(DRAIN)
-@@ -616,6 +709,7 @@
+@@ -654,6 +747,7 @@
          sc.wait_pixels(0, int(ends0[0] - 4096 + rng.integers(100, 3000)))
          sc.reset(RING, phase_ps=int(rng.integers(0, 40000)), follow=trial % 2)
          sc.read(INFO, refs)
@@ -184,14 +184,15 @@
      enable(sc, [make_set(refs, pitch=1720), make_set(refs, pitch=880)])
 --- a/model/test_forssa_model.py
 +++ b/model/test_forssa_model.py
-@@ -1,5 +1,6 @@
+@@ -1,6 +1,6 @@
  import numpy as np
  
-+from cases import REVISION, RING, Scenario, make_images
- from forssa_model import (DISABLED, ROW_PIXELS, Beamlet, Settings, compare, compute_row,
-                           is_smooth, pack_entry, positions, resample, segment_hashes,
-                           unpack_entry)
-@@ -100,12 +101,37 @@
+-from cases import CORE, IMAGES, Scenario
++from cases import CORE, IMAGES, REVISION, RING, Scenario, make_images
+ from forssa_model import (DISABLED, ROW_PIXELS, Ambiguous, Beamlet, Settings, compare,
+                           compute_row, is_smooth, pack_entry, positions, resample,
+                           segment_hashes, unpack_entry)
+@@ -101,12 +101,37 @@
  def test_compare_saturation():
      refs = [np.array([4080])] * 4
      dif, flag = compare(np.array([0]), refs, (255, 255, 255, 255), 0, 0)
