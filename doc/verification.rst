@@ -397,7 +397,7 @@ CI runs ``make bench-drop-fault`` as a step of its own, and ``make checks`` runs
 Running
 -------
 
-``make cases`` regenerates ``tests/cases`` from the model, and ``make bench`` builds the bench with Verilator and runs every case outside sign-off. The bench with the scenarios above was also run by sign-off's gate-level check on all four final netlists on 26 December 2026 (``signoff run ... --only gatesim`` for the base, ``--only bench,gatesim`` for the ECO level and both A1 variants, each in its own folder): 24 of 24 items passed on each. This build uses the kit's SRAM models with ``FUNCTIONAL`` defined and ``tb/sg13g2_slgcp_1.v``, a behavioural clock gate. The kit's own model of that cell uses a primitive latch with delayed timing-check nets that Verilator does not drive, and sign-off brings its own cell models, so the stand-in is not part of the sign-off bench. ``+verbose`` prints every ring packet, every row as it starts and every open outcome as it is decided.
+``make cases`` regenerates ``tests/cases`` from the model, and ``make bench`` builds the bench with Verilator and runs every case outside sign-off. The bench with the scenarios above was also run by sign-off's gate-level check on all four final netlists on 26 December 2026 (``signoff run ... --only gatesim`` for the base, ``--only bench,gatesim`` for the ECO level and both A1 variants, each in its own folder): 24 of 24 items passed on each. With ``core_reset``'s drop sweep the same four checks ran again on 27 December 2026, on databases rebuilt on that day from the same flow (folders ``gatesim_base``, ``gatesim_eco``, ``gatesim_fix_base`` and ``gatesim_fix_eco``), 24 of 24 on each. This build uses the kit's SRAM models with ``FUNCTIONAL`` defined and ``tb/sg13g2_slgcp_1.v``, a behavioural clock gate. The kit's own model of that cell uses a primitive latch with delayed timing-check nets that Verilator does not drive, and sign-off brings its own cell models, so the stand-in is not part of the sign-off bench. ``+verbose`` prints every ring packet, every row as it starts and every open outcome as it is decided.
 
 Not covered
 -----------

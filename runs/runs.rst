@@ -466,3 +466,13 @@ One row per run that decided something. Slack is the worst setup slack at the sl
      - 0 (kit deck)
      - databases byte-identical to the frozen flow's; PASS, 29, 30, 30, 30 and 30 passed
      - *Release 1.5*
+   * - drop counts through a core reset: function, fault and gate-level runs
+     - 2628d30
+     - gate-level simulation of all four revisions (databases rebuilt with the release 1.5 flow)
+     - +0.110 (flow report, base, slow)
+     - 0
+     - not timed by sign-off
+     - not read
+     - not read
+     - unchanged
+     - *Drop counts through a core reset*

@@ -29,7 +29,7 @@ Every figure is sign-off's (the `signoff` command, timing with extracted parasit
 
 ## Status
 
-- Closed: all four databases signed off again with the release bars from a clean checkout of the changed RTL, every database byte-identical to the frozen flow's. The fetch FIFO holds 3 pairs at two references, 4 at four and 5 at six, from the worst row start that *Forssa-CCE specification*, section *FIFO depth*, counts, which also gives the slope limit of 44 at six references. The map SRAM's pin check stays on through resets. `signoff/pending` is empty.
+- Closed: all four databases signed off again with the release bars from a clean checkout of the changed RTL, every database byte-identical to the frozen flow's. The fetch FIFO holds 3 pairs at two references, 4 at four and 5 at six, from the worst row start that *Forssa-CCE specification*, section *FIFO depth*, counts, which also gives the slope limit of 44 at six references. The map SRAM's pin check stays on through resets. `signoff/pending` is empty. After release 1.5 the bench's `core_reset` run gained a sweep of `rst_n` across dropped rows, which a lost reset of the row writer's drop pulse fails, and the four-state reset simulation reads the drop and refusal counts (`runs/drop_counts_reset.rst`); with it, `make function` and the gate-level runs on all four revisions' netlists pass with the figures above.
 - Open: the FIFO count rests on a sampled search for the densest pops, and the bench at six references and the searches stay outside sign-off, so coverage and mutants do not see the deeper FIFOs. The droop depends on the chip's package inductance, which is not known (section *Decoupling capacitance*). Sign-off's power figure weights the SRAMs' enables as independent and reads about a tenth of their access energy. The kit's density rules were not run, and DRC and LVS take the SRAMs as black boxes. Mutant survivors that no input within the specification shows are listed with their reasons in the verification plan.
 
 ## Tools
@@ -38,4 +38,4 @@ OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Veri
 
 ## Test command
 
-`bash .ci/run` runs the model, case, function, six-reference bench and A1 checks, the flow through placement with the early sign-off, the own checks on their passing and failing cases, the SPEF stamps, the SRAM access count and the droop model's self-test, and ends with `N passed, M failed`. `make signoff RELEASE=1` builds all four databases and signs them off (about 3 hours on 8 threads), and `make power-classes` and `make droop` then give the power by class and the droop. `make help` lists the other targets.
+`bash .ci/run` runs the model, case, function, six-reference bench and A1 checks, the bench on the RTL without the drop pulse's reset (where `core_reset` must fail), the flow through placement with the early sign-off, the own checks on their passing and failing cases, the SPEF stamps, the SRAM access count and the droop model's self-test, and ends with `N passed, M failed`. `make signoff RELEASE=1` builds all four databases and signs them off (about 3 hours on 8 threads), and `make power-classes` and `make droop` then give the power by class and the droop. `make help` lists the other targets.
