@@ -412,3 +412,4 @@ Not covered
 - The status transfer is not seen at the ports, so no run places the resets at each of its cycles on purpose. The 142 pairs of resets in ``both_resets``, ``reset_sweep`` and ``commit_sweep`` fall at all 33 ``clk`` cycles of a transfer on the RTL (counted with probes in a scratch build), but only the 14 with a beamlet enabled before the reset can show a report from before it.
 - The catches of the FIFO entry 0 mutant (the 4,087-pixel drops) and of the request register's job tag mutant (the 4,086-pixel drop at 43 pixels) depend on the exact fetch cycle. A change to the fetch timing can lose them while every run still passes.
 - The margin that keeps the seed-3 mutant of FIFO entry 2's job tag from being seen is measured, not proved (*Mutant survivors*).
+- The drop sweep in ``core_reset`` sees a lost reset of the drop pulse only in the steps where the pulse is high at the reset's first edge (offset 2, and 3 for the double drop). Its offsets of -2 to 6 leave room for the writer's pipeline to move that cycle by up to four cycles either way; a larger change would need the offsets moved. No run places a core reset in the cycle after a refused map write, so a lost reset of the refusal count's pulse (``map_refused`` in ``cce_beamlet_settings``) shows only in the four-state run, where counts 06 and 07 read unknown after the reset (a scratch build on 27 December 2026, not kept).
